@@ -1,0 +1,33 @@
+# Argonaut-TRE block build. Every result is rebuilt from the committed files; build/ holds all outputs.
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all ci lint model bench fourstate signoff-quick signoff-early signoff clean
+
+all: ci
+
+include flow/flow.mk
+-include model/model.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# CHECKS ON THE SOURCES
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS = $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
+
+# The kit's memory models are read as libraries and their own warnings are left out.
+lint:
+	verilator --lint-only -Wall --top-module tre -DFUNCTIONAL -Irtl tb/lint.vlt $(RTL_FILES) -v $(CELL_MODELS) \
+	    $(addprefix -v ,$(KIT_MODELS))
+
+signoff-quick:
+	signoff run signoff/tre.toml --only lock,design,bench --out build/signoff/quick
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

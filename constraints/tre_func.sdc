@@ -1,0 +1,2 @@
+set ::tre_mode func
+source constraints/tre_common.sdc

@@ -1,0 +1,2 @@
+set ::tre_mode shift
+source constraints/tre_common.sdc

@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time
+by reading the plan against the requirements. Each row gives the failing case, its severity, the fix and the test or
+run that covers it. The test names are runs of the top-level testbench (``+test=NAME``), described in the test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Rows are read whole about eight samples ahead of the window, so near the writer the rest of a row is one lap
+       old, and a backward pass that starts at ``N`` uses ``N + 1`` and ``N + 2``.
+     - high
+     - A row is read only when all eight samples are committed. FORWARD ends at the last window whose taps lie in
+       rows read. BACKWARD starts its window at ``N - 2``. ``hnd_lag`` places the handoff in the live stream.
+     - ``dr1_end``, ``workload``
+   * - DR-2
+     - A register transfer completes or starts while the other side is in reset, so ``reg_ack`` rises on cleared data
+       or the core performs an access that the host never issued.
+     - high
+     - Each domain's reset reaches the other as a synchronized clear of the request and done paths. An access that
+       meets a core reset is performed once after the reset and then acknowledged.
+     - ``reset_core``, ``reset_port``
+   * - DR-3
+     - ``reg_rdata`` launched on ``clk`` cannot meet 20 ns against ``reg_clk``.
+     - high
+     - Every register port output is a ``reg_clk`` flop at the pin, loaded when the done level arrives.
+     - placed timing of ``reg_*`` in ``func`` at slow
+   * - DR-4
+     - About 448 signals cross row M on Metal2 and Metal4 through gaps of 51 to 69 um at a four-lane outline.
+     - high
+     - Bytes for the other band cross on serial links, 32 wires each way. The row-M openings are checked by a track
+       count before RTL freeze.
+     - global route of the trial placement, floorplan notes
+   * - DR-5
+     - All lanes lock early at one checkpoint, so eight restores meet one read port in the first forward cycle.
+     - medium
+     - Snapshots drain over eight cycles, and SEEK reads the restore words into the lanes' registers before the
+       forward sweep starts.
+     - ``dr5_same``
+   * - DR-6
+     - With four lanes two tracks share a checkpoint word, and the ring limits fit one build only.
+     - medium
+     - Checkpoints are addressed ``{track, t[11:7]}`` in both builds, and the specification gives limits per build.
+     - not built: the trial synthesis chose eight lanes, and the four-lane build is not simulated
+   * - DR-7
+     - After a core reset a speed-OK edge is lost, the backward pass runs into samples from before the reset, or SEEK
+       has no start when no lane locks.
+     - medium
+     - The sequencer is armed and starts on a level once the fill reaches ``START_FILL``. The backward pass stops at the
+       fill less a guard. SEEK with no lock goes to HANDOFF with ``hnd_locked`` low.
+     - ``dr7_start``
+   * - DR-8
+     - A 0.3 ns lead of the memory clock leaves -0.43 ns of hold on the memory data inputs, about 680 delay cells.
+     - medium
+     - The memory clock branch leads the register leaves by at least 0.9 ns at slow, measured per memory after the
+       tree. The rest is repaired with counted delay cells kept out of the channel mouths.
+     - clock tree run, macro clock lead script
+   * - DR-9
+     - The ECO status flag has no clock leaf that sees both its set and its clear.
+     - medium
+     - The flag goes on the sequencer's ungated leaf, kept at a fanout of 6 or less, with free sites and a scan
+       insertion point.
+     - clock tree report of that leaf
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The replay ends eight or more samples before the newest sample, and a forward loop that only advances its phase
+       by ``hnd_lag`` periods never processes those samples.
+     - high
+     - The handoff names the window base ``S + 1`` at which the forward loop starts, with the state for that base.
+       The forward loop starts there from its own short history, so every sample is processed by one of the two
+       loops. ``hnd_lag`` is bounded at 24.
+     - ``dr1_end``, ``workload``
+   * - R2-2
+     - The forward pass covers more than 4,096 samples, so a restore keyed on the ring address fires twice, and a
+       priority encode of ring indices picks the wrong oldest checkpoint after a wrap.
+     - high
+     - Checkpoints are kept as distances ``j`` back from ``N``, SEEK takes the largest distance, and each track
+       restores once per turnaround.
+     - ``wrap``
+   * - R2-3
+     - An asynchronous clear of a synchronizer by the other domain's reset changes a write enable inside the setup
+       window of registers that are not in reset.
+     - high
+     - The other domain's reset is synchronized on assertion and release and used only as a synchronous clear. The
+       port's address and data holds are unreset and stay stable until the access is done.
+     - ``reset_port``
+   * - R2-4
+     - A core reset after an acknowledge clears ``reg_ack`` while ``reg_req`` is high, the request is performed again
+       and its late done acknowledges the next request.
+     - high
+     - ``rst_n`` does not clear ``reg_ack``. The request to the core is withdrawn once done arrives, and ``reg_ack``
+       stays high until ``reg_req`` and the synchronized done are both low. A new request waits for done to be low.
+     - ``reset_core``

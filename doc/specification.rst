@@ -1,0 +1,311 @@
+Turnaround reacquisition engine
+===============================
+
+The engine sits in the read channel of a serpentine tape drive. It keeps the last 4,096 samples of each of the eight
+tracks of the head in a ring of SRAMs. After a reversal, when the servo reports speed-OK, eight replay lanes run timing
+recovery backward through the ring from the newest sample, save their loop state every 128 samples, and then replay
+forward from their earliest locked checkpoint at 2.5 times the tape rate. When the replay reaches the live stream, each
+lane hands phase and frequency to the forward loop of its track in the detector. Between turnarounds only capture
+runs, and the lanes are clock-gated.
+
+The block is one level, ``tre``, in IHP SG13G2 at 120 MHz. Ports, registers and the register protocol are in the
+interface document. Review findings and their fixes are in the design review document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``tre_capture``
+     - 1
+     - registers the sample bus at the west pins, keeps the write pointer, the committed sample count and the fill count
+   * - ``tre_ring``
+     - 1
+     - eight ring memories (``tre_sram_ring``), write steering with a one-word holding register, read-capture registers at
+       each memory's pin edge, serial links across row M, row delivery to the lanes
+   * - ``tre_lane``
+     - LANES
+     - window and prefetch, interpolator, slicer and timing error detector, loop filter, phase recurrence, lock detector,
+       checkpoint pack and unpack
+   * - ``tre_ckpt``
+     - 1
+     - checkpoint memory (``tre_sram_ckpt``), draining of save snapshots, restore reads in SEEK
+   * - ``tre_seq``
+     - 1
+     - turnaround sequencer, sweep control, row read schedule, pass limits, handoff
+   * - ``tre_regs``
+     - 1
+     - register file on ``clk``
+   * - ``tre_regport``
+     - 1
+     - request and acknowledge port on ``reg_clk``
+   * - ``tre_outreg``
+     - 1
+     - replay and handoff registers at the east pins, gated with the lanes
+   * - ``tre_icg``, ``tre_sync``, ``tre_rstsync``
+     -
+     - clock gate (``sg13g2_slgcp_1``), two-flop synchronizer, reset synchronizer
+   * - ``tre_sram_ring``, ``tre_sram_ckpt``
+     -
+     - wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+
+Instance names are fixed because the floorplan finds cells by them: ``u_capture``, ``u_ring`` (memories
+``u_ring.gen_macro[k].u_sram.u_macro``), ``gen_lane[k].u_lane``, ``u_ckpt`` (memory ``u_ckpt.u_sram.u_macro``),
+``u_seq``, ``u_regs``, ``u_regport``, ``u_outreg``.
+
+Sample ring
+-----------
+
+Samples are numbered ``t = 0, 1, 2, ...`` from the first sample after a core reset. The sequencer works with ``t``
+modulo 65,536, which is far longer than any turnaround. Sample ``t`` of every track is stored in ring memory
+``t[2:0]`` at address ``t[11:3]``. One 64-bit word holds byte ``k`` for track ``k``. Row ``r`` (address ``r`` in all
+eight memories) holds samples ``8r`` to ``8r + 7``.
+
+The capture unit counts committed samples. ``W`` is the index of the newest committed sample and the fill count is
+``min(W + 1, 4096)``. A word is committed when it is written to its memory. A word that waits in the holding register
+is not committed.
+
+All lanes sweep the ring together. A row read of all eight memories at one address gives every lane eight samples of
+its track, so the sweep uses one memory cycle in eight. Capture writes one memory at a time, 0.4 writes a cycle. A
+write that falls on a row read waits one cycle in the holding register. Row reads are at least four cycles apart, so
+the holding register never overflows. A row is read only when all eight of its samples are committed.
+
+Lane ``k`` takes byte ``k`` of every ring memory. Band A (lanes 0 to 3) faces memories 0, 1, 2 and 3. Band B (lanes 4
+to 7) faces memories 4, 5, 6 and 7. The four bytes that a memory sends to the other band cross row M on a serial link,
+32 bits wide in each direction, four cycles per row. The ring delivers each row to all lanes of both bands in the same
+cycle, a fixed number of cycles after the read, so the directly fed half waits for the link half.
+
+Sequencer
+---------
+
+The sequencer has five states: IDLE, BACKWARD, SEEK, FORWARD and HANDOFF.
+
+**IDLE.** Only capture runs. The sequencer is armed after reset and rearmed in every cycle in which ``srv_speed_ok``
+is low. It starts a turnaround when it is armed, ``CTRL.ENABLE`` is set, ``srv_speed_ok`` is high and the fill count
+is at least ``START_FILL``. On the start it disarms and takes:
+
+* ``N``, the newest committed sample,
+* ``FILL``, the fill count,
+* ``T0``, the seed period, which is ``srv_speed`` raised to 0x8000 if it is lower,
+* ``DEPTH``, ``KP``, ``KI`` and ``LOCK_THRESHOLD`` from the registers.
+
+Let ``B0`` be the largest multiple of 128 that is at most ``N - 2``. The boundaries of the turnaround are
+``Bj = B0 - 128 j`` for ``j = 0, 1, 2, ...``. The distance index ``j`` is what a lane stores as its checkpoint.
+
+**BACKWARD.** Every track loads ``T = T0``, ``r = 0`` and a cleared detector history. The window base of step ``i`` is
+``N - 2 - i``. Step ``i`` is made only while all three limits hold:
+
+* ``i < DEPTH``,
+* ``i + 4 + GUARD <= FILL``,
+* ``i + 4 + GUARD + D <= 4096``, where ``D`` is the number of samples committed since the start, counted in the cycle
+  of step ``i``, and ``GUARD`` is 128.
+
+The second limit keeps the window inside the data written since reset. The third keeps it ahead of the overwrite
+front. At the window base ``Bj`` each track's state is saved to the checkpoint memory at address ``{track, Bj[11:7]}``.
+The saves of one boundary drain over the next eight cycles. Each track records the largest ``j`` at which it was
+locked.
+
+**SEEK.** The forward start is ``S0 = B0 - 128 jmax``, where ``jmax`` is the largest recorded ``j`` over all tracks.
+The restore words of the locked tracks are read into the lanes' checkpoint registers, one read a cycle. If no track
+locked, the sequencer goes to HANDOFF with every ``hnd_locked`` bit low.
+
+**FORWARD.** The window base of step ``i`` is ``S0 + i``. The sweep makes one step a cycle. A track whose recorded
+``j`` is ``jk`` restores its state at the step whose base is ``Bjk``, once per turnaround, and from then on presents
+its symbols on ``rpl_*``. A row is read only when all its samples are committed. The pass ends at the last window
+base ``S`` whose four samples lie in rows that were read. The read of each row is due a fixed number of cycles before
+its first sample enters the window, so the pass ends at the first row that is incomplete when its read is due.
+
+**HANDOFF.** After the last step the lanes apply the corrections still in their pipelines and present ``r`` and
+``T`` for base ``S + 1``. The sequencer raises ``hnd_valid`` for one cycle with ``hnd_lag`` as the interface
+document defines it, counts the turnaround and returns to IDLE.
+
+.. list-table:: Ring limits by build
+   :header-rows: 1
+
+   * - Build
+     - Sweep
+     - Depth reached
+     - Forward pass
+     - Turnaround
+   * - LANES = 8
+     - 1 sample a cycle
+     - 2,816 (programmed)
+     - about 6,570 cycles
+     - about 9,400 cycles (78 us)
+   * - LANES = 4
+     - 0.5 sample a cycle
+     - about 2,176 (overwrite guard)
+     - about 39,000 cycles
+     - about 43,500 cycles (363 us)
+
+Replay lane
+-----------
+
+Each lane runs the same loop on its track, in the direction of the pass. In the formulas below ``s[i]`` is the sample
+at the window base of step ``i`` and ``s[i + 1]`` is the next sample in the direction of the pass, which is an older
+sample in BACKWARD. The window of step ``i`` is ``s[i - 1]``, ``s[i]``, ``s[i + 1]`` and ``s[i + 2]``.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - sample ``s``, symbol ``y``
+     - signed 8 bits
+     - -128 to 127
+   * - period ``T``
+     - UQ1.15
+     - 0x8000 to 0xFFFF (1.0 to just under 2.0 samples)
+   * - remainder ``r``
+     - UQ1.15
+     - 0x0000 to 0xFFFF
+   * - coefficient ``c``
+     - signed 10 bits, 8 fraction bits
+     - -512 to 511
+   * - timing error ``e``
+     - signed 10 bits
+     - -256 to 256
+   * - error sum
+     - unsigned 16 bits
+     - 0 to 32,768, which 128 errors cannot exceed
+
+``T`` is the symbol period in samples. ``r`` is the distance from the window base to the next symbol instant, in the
+direction of the pass.
+
+Interpolator
+~~~~~~~~~~~~
+
+A step produces a symbol when ``r < 1.0`` (``r[15] = 0``). The phase index is ``m = r[14:10]``. The symbol is
+
+``y = sat8((c0[m] s[i-1] + c1[m] s[i] + c2[m] s[i+1] + c3[m] s[i+2] + 128) >>> 8)``
+
+where ``>>>`` is an arithmetic shift and ``sat8`` clamps to -128 and 127. The coefficients are the cubic Lagrange
+weights for the nodes -1, 0, 1 and 2 at ``u = m / 32``, each multiplied by 256 and rounded half away from zero:
+
+* ``c0 = -u (u - 1) (u - 2) / 6``
+* ``c1 = (u + 1) (u - 1) (u - 2) / 2``
+* ``c2 = -(u + 1) u (u - 2) / 2``
+* ``c3 = (u + 1) u (u - 1) / 6``
+
+Slicer and timing error
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision ``d`` is +1 when ``y >= 0`` and -1 otherwise. With ``yp`` and ``dp`` the symbol and decision of the
+previous symbol of the same pass, the Mueller and Muller error is
+
+``e = dp * y - d * yp``
+
+After a pass start or a restore, ``yp = 0`` and ``dp = +1``. A step that produces no symbol has ``e = 0``.
+
+Loop filter and phase recurrence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error of step ``i`` reaches the loop filter at step ``i + 5``. Let ``a`` be the error that arrives at step ``i``
+(zero when step ``i - 5`` lies before the pass start or the lane's restore). Then
+
+* ``p = (a * 1024) >>> KP`` and ``q = (a * 1024) >>> KI``,
+* ``T' = clamp(T + q, 0x8000, 0xFFFF)``,
+* ``r' = clamp(r - 0x8000 + (r < 0x8000 ? T : 0) + p, 0, 0xFFFF)``.
+
+``T'`` and ``r'`` are the state of step ``i + 1``. The new ``r`` depends only on the old ``r``, so the choice of the
+next window is made in one cycle.
+
+After the last step of the forward pass the lane applies the five errors still in flight, one a cycle, with the
+same formulas but without the ``- 0x8000 + T`` part. The result is the handoff state for base ``S + 1``.
+
+The loop latency is six cycles: the samples of step ``i`` enter the interpolator in cycle ``i``, and the phase
+register takes the correction at the end of cycle ``i + 5``. The limit is seven cycles.
+
+Lock detector and checkpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In BACKWARD each track sums ``|a|`` over the steps since the last boundary. At a boundary step ``i`` the lane takes a
+snapshot of ``r`` and ``T`` as they are at the start of step ``i``, and the error sum over the 128 steps before it. The
+snapshot is locked when ``j >= 1`` and the sum is below ``LOCK_THRESHOLD``. The sum then restarts at ``|a|`` of step
+``i``. A lane records ``jk = j`` at every locked boundary, so ``jk`` ends as the oldest locked checkpoint.
+
+.. list-table:: Checkpoint word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``r``
+   * - 31:16
+     - ``T``
+   * - 47:32
+     - error sum
+   * - 48
+     - locked
+   * - 63:49
+     - zero
+
+A restore in FORWARD sets ``T = T_saved`` and ``r = max(T_saved - r_saved, 0)``, which turns the backward distance to
+the next symbol into the forward one. The detector history is cleared.
+
+LANES = 4
+~~~~~~~~~
+
+With four lanes, lane ``k`` serves tracks ``2k`` and ``2k + 1`` in alternate cycles and keeps all state per track.
+The sweep makes one step every two cycles, and the error of a step arrives three steps later. Band A then holds lanes 0
+and 1 and band B lanes 2 and 3, so the ring and its links are the same in both builds.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 8.333 ns
+     - everything but the register port
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 50 ns, asynchronous
+     - ``tre_regport``
+
+* Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 25 MHz shift clock, ``scan_mode = 1``
+  and ``scan_en = 1``.
+* Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5% OCV on cells and nets. Setup is timed at slow (1.08
+  V, 125 C), hold at slow and fast.
+* The crossings between the domains are the register port's request, done and read-data paths and the two
+  cross-domain resets. Each has ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path
+  -hold``.
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Leaves
+   * - one per lane
+     - sequencer not in IDLE
+     - the lane and its output registers in ``tre_outreg``
+   * - ring read
+     - a row read or link transfer in flight
+     - read-capture registers and serial links
+   * - checkpoint
+     - a save or restore in flight
+     - checkpoint controller
+   * - register groups
+     - write to the group
+     - read-write registers of ``tre_regs``
+
+Capture, the sequencer, the ring memories and the checkpoint memory are ungated. Every gate is opened by
+``scan_en`` through its test-enable pin.

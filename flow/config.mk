@@ -1,0 +1,74 @@
+# DESIGN
+export DESIGN_NAME = tre
+export DESIGN_NICKNAME = tre
+export PLATFORM = ihp-sg13g2
+
+TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+TRE_FLOW := $(TRE_ROOT)/flow
+LANES ?= 8
+TRE_RTL_FILES ?= $(addprefix $(TRE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRE_ROOT)/design.json"))["files"]))'))
+
+TRE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(TRE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(TRE_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(TRE_MACROS),$(TRE_VIEWS)/$(macro)_slow_1p08V_125C.lib)
+
+# CORNERS
+# The memory views limit every output to 6.4e-14 pF, a unit slip for 64 fF that stops repair, so the flow reads
+# copies with 0.064 pF, made in the build folder by flow/hooks.mk.
+export TRE_VIEWS = $(WORK_HOME)/views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(TRE_MACROS),$(TRE_VIEWS)/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(TRE_MACROS),$(TRE_VIEWS)/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Scan flops are all sg13g2_sdfrbp_1, so synthesis maps every register to its plain twin sg13g2_dfrbp_1.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 \
+                        sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# SYNTHESIS
+export VERILOG_FILES = $(TRE_RTL_FILES)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TRE_FLOW)/tre_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+TRE_CORE_WIDTH ?= 2640
+TRE_CORE_HEIGHT ?= 1650
+TRE_CORE_MARGIN ?= 15
+export CORE_AREA := $(shell awk -v w=$(TRE_CORE_WIDTH) -v h=$(TRE_CORE_HEIGHT) -v m=$(TRE_CORE_MARGIN) \
+    'BEGIN { x = int(m / 0.48 + 0.5) * 0.48; y = int(m / 3.78 + 0.5) * 3.78; \
+             printf "%.2f %.2f %.2f %.2f", x, y, x + int(w / 0.48 + 0.5) * 0.48, y + int(h / 3.78 + 0.5) * 3.78 }')
+export DIE_AREA := $(shell echo $(CORE_AREA) | awk '{ printf "0 0 %.2f %.2f", $$3 + $$1, $$4 + $$2 }')
+export MAKE_TRACKS = $(TRE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TRE_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(TRE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TRE_FLOW)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TRE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(TRE_FLOW)/keepouts.tcl
+export PDN_TCL = $(TRE_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/chains.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRE_FLOW)/repair.tcl
+export TRE_FLOW_SDC = $(TRE_FLOW)/tre_flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,66 @@
+# PHYSICAL FLOW
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_WORK = $(CURDIR)/build/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts grt route final place-report grt-report ci-place check-floorplan check-floorplan-bad
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# REPORTS
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_timing
+
+grt-report: grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_channels.tcl TRE_STAGE_DB=5_1_grt.odb RUN_LOG_NAME_STEM=5_channels
+
+# CI
+# Synthesis through global placement in its own variant, then the constraint, macro and supply checks and the
+# floorplan check on the placed database.
+ci-place:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-place-checks
+
+.PHONY: ci-place-checks
+ci-place-checks:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_check
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_floorplan
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
+
+# The floorplan check must fail on a placed database spoiled by tests/cases/floorplan_bad.tcl.
+FLOORPLAN_BAD = $(FLOW_WORK)/cases/floorplan_bad.odb
+check-floorplan-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad.tcl TRE_STAGE_DB=3_place.odb \
+	    TRE_DATABASE=$(FLOORPLAN_BAD) RUN_LOG_NAME_STEM=floorplan_bad
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_DATABASE=$(FLOORPLAN_BAD) \
+	    RUN_LOG_NAME_STEM=floorplan_bad_check > $(FLOW_WORK)/cases/floorplan_bad.log 2>&1
+	cat $(FLOW_WORK)/cases/floorplan_bad.log
+	grep -q "^FAIL macro placement and orientation" $(FLOW_WORK)/cases/floorplan_bad.log
+	grep -q "^FAIL halos and keep-outs" $(FLOW_WORK)/cases/floorplan_bad.log
+	grep -q "^FAIL pin sides" $(FLOW_WORK)/cases/floorplan_bad.log
+	grep -q "^FAIL scan flops" $(FLOW_WORK)/cases/floorplan_bad.log
+	@echo "floorplan check failed on the spoiled database, as it must"

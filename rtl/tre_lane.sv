@@ -1,0 +1,465 @@
+// Replay lane that recovers the symbol timing of its tracks and keeps their checkpoints.
+module tre_lane
+  import tre_pkg::*;
+#(
+  // verilator lint_off UNUSEDPARAM
+  // LANE tells the instances apart in netlists and reports and is not used by the logic.
+  parameter int LANE = 0,
+  // verilator lint_on UNUSEDPARAM
+  parameter int TRACKS = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [3:0]            kp,
+  input  logic [3:0]            ki,
+  input  logic [15:0]           lock_threshold,
+  input  logic [15:0]           seed_period,
+  input  logic                  pass_init,
+  input  logic                  forward_init,
+  input  logic                  backward,
+  input  logic                  shift,
+  input  logic                  step,
+  // verilator lint_off UNUSEDSIGNAL
+  // With one track there is no context to select.
+  input  logic                  track,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [3:0]            tap_sel,
+  input  logic                  boundary,
+  input  logic [4:0]            boundary_j,
+  input  logic                  row_load,
+  input  logic                  row_parity,
+  input  logic [64*TRACKS-1:0]  row_data,
+  input  logic [TRACKS-1:0]     restore_load,
+  // verilator lint_off UNUSEDSIGNAL
+  // A restore needs only r and T of the checkpoint word.
+  input  logic [63:0]           restore_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [64*TRACKS-1:0]  snap_word,
+  output logic [TRACKS-1:0]     ecp_valid,
+  output logic [5*TRACKS-1:0]   ecp_j,
+  output logic [TRACKS-1:0]     rpl_valid,
+  output logic [8*TRACKS-1:0]   rpl_sample,
+  output logic [16*TRACKS-1:0]  hnd_phase,
+  output logic [16*TRACKS-1:0]  hnd_freq,
+  output logic [TRACKS-1:0]     hnd_locked
+);
+
+  // CONTEXT
+  logic current;
+  logic flush;
+
+  assign current = (TRACKS > 1) ? track : 1'b0;
+  assign flush = pass_init | forward_init;
+
+  // TRACK STATE
+  logic [15:0] remainder [TRACKS];
+  logic [15:0] period [TRACKS];
+  logic [15:0] restore_remainder [TRACKS];
+  logic [15:0] restore_period [TRACKS];
+  logic [TRACKS-1:0] restored;
+  logic [4:0] recorded_j [TRACKS];
+  logic [7:0] previous_symbol [TRACKS];
+  logic [TRACKS-1:0] previous_negative;
+  logic [15:0] error_sum [TRACKS];
+
+  // ROW BUFFER
+  logic [64*TRACKS-1:0] row_buffer [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_buffer[0] <= '0;
+      row_buffer[1] <= '0;
+    end else if (row_load) begin
+      if (row_parity) begin
+        row_buffer[1] <= row_data;
+      end else begin
+        row_buffer[0] <= row_data;
+      end
+    end
+  end
+
+  // WINDOWS
+  logic [63:0] track_row;
+  logic [7:0] sample_in;
+  logic [3:0][7:0] window [TRACKS];
+
+  assign track_row = row_buffer[tap_sel[3]][64*current +: 64];
+  assign sample_in = track_row[8*tap_sel[2:0] +: 8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        window[tk] <= '0;
+      end
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        if (shift && current == 1'(tk)) begin
+          window[tk] <= {sample_in, window[tk][3:1]};
+        end
+      end
+    end
+  end
+
+  // STEP DECODE
+  logic restore_hit;
+  logic step_active;
+  logic [5:0] remainder_high;
+  logic [3:0][9:0] weight_now;
+
+  assign restore_hit = step && boundary && !backward && ecp_valid[current] && !restored[current]
+                       && boundary_j == recorded_j[current];
+  assign step_active = step && (backward || restored[current] || restore_hit);
+  assign remainder_high = restore_hit ? restore_remainder[current][15:10] : remainder[current][15:10];
+
+  tre_lane_coef u_coef (
+    .phase  (remainder_high[4:0]),
+    .weight (weight_now)
+  );
+
+  // STAGE 1: COEFFICIENTS
+  logic s1_valid;
+  logic s1_symbol;
+  logic s1_replay;
+  logic s1_track;
+  logic [3:0][9:0] s1_weight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_symbol <= 1'b0;
+      s1_replay <= 1'b0;
+      s1_track <= 1'b0;
+      s1_weight <= '0;
+    end else begin
+      s1_valid <= step_active;
+      s1_symbol <= !remainder_high[5];
+      s1_replay <= !backward;
+      s1_track <= current;
+      s1_weight <= weight_now;
+    end
+  end
+
+  // STAGES 2 AND 3: INTERPOLATION
+  logic s2_valid;
+  logic s2_symbol;
+  logic s2_replay;
+  logic s2_track;
+  logic s3_valid;
+  logic s3_symbol;
+  logic s3_track;
+  logic [7:0] symbol;
+
+  tre_lane_interp u_interp (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tap    (window[s1_track]),
+    .weight (s1_weight),
+    .symbol (symbol)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_symbol <= 1'b0;
+      s2_replay <= 1'b0;
+      s2_track <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_symbol <= 1'b0;
+      s3_track <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && !flush;
+      s2_symbol <= s1_symbol;
+      s2_replay <= s1_replay;
+      s2_track <= s1_track;
+      s3_valid <= s2_valid && !flush;
+      s3_symbol <= s2_symbol;
+      s3_track <= s2_track;
+    end
+  end
+
+  // REPLAY OUTPUT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpl_valid <= '0;
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        rpl_valid[tk] <= s2_valid && s2_symbol && s2_replay && s2_track == 1'(tk);
+      end
+    end
+  end
+
+  assign rpl_sample = {TRACKS{symbol}};
+
+  // STAGE 4: TIMING ERROR
+  logic signed [9:0] symbol_term;
+  logic signed [9:0] history_term;
+  logic signed [9:0] error_now;
+  logic error_valid;
+  logic error_track;
+  logic signed [9:0] error;
+
+  assign symbol_term = previous_negative[s3_track] ? -10'(signed'(symbol)) : 10'(signed'(symbol));
+  assign history_term = symbol[7] ? 10'(signed'(previous_symbol[s3_track]))
+                                  : -10'(signed'(previous_symbol[s3_track]));
+  assign error_now = symbol_term + history_term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_track <= 1'b0;
+      error <= '0;
+    end else begin
+      error_valid <= s3_valid && s3_symbol && !flush;
+      error_track <= s3_track;
+      error <= error_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        previous_symbol[tk] <= '0;
+      end
+      previous_negative <= '0;
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        if (flush) begin
+          previous_symbol[tk] <= '0;
+          previous_negative[tk] <= 1'b0;
+        end else if (s3_valid && s3_symbol && s3_track == 1'(tk)) begin
+          previous_symbol[tk] <= symbol;
+          previous_negative[tk] <= symbol[7];
+        end
+      end
+    end
+  end
+
+  // ERROR ALIGNMENT
+  // With two tracks a step comes every other cycle and its error is due three steps later, which is one cycle
+  // after the single-track pipeline delivers it, so the error waits one more register.
+  logic aligned_valid;
+  logic aligned_track;
+  logic signed [9:0] aligned_error;
+
+  if (TRACKS > 1) begin : gen_align
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        aligned_valid <= 1'b0;
+        aligned_track <= 1'b0;
+        aligned_error <= '0;
+      end else begin
+        aligned_valid <= error_valid && !flush;
+        aligned_track <= error_track;
+        aligned_error <= error;
+      end
+    end
+  end else begin : gen_direct
+    assign aligned_valid = error_valid;
+    assign aligned_track = error_track;
+    assign aligned_error = error;
+  end
+
+  // STAGE 5: LOOP FILTER
+  // Each track gets its own correction registers, loaded as zero when the error is not valid or belongs to the
+  // other track, which keeps valid and track decoding off the phase update path.
+  logic signed [19:0] error_scaled;
+  logic signed [19:0] proportional [TRACKS];
+  logic signed [19:0] integral [TRACKS];
+  logic [8:0] magnitude [TRACKS];
+
+  assign error_scaled = {aligned_error, 10'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        proportional[tk] <= '0;
+        integral[tk] <= '0;
+        magnitude[tk] <= '0;
+      end
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        if (aligned_valid && aligned_track == 1'(tk) && !flush) begin
+          proportional[tk] <= error_scaled >>> kp;
+          integral[tk] <= error_scaled >>> ki;
+          magnitude[tk] <= aligned_error[9] ? 9'(-aligned_error) : aligned_error[8:0];
+        end else begin
+          proportional[tk] <= '0;
+          integral[tk] <= '0;
+          magnitude[tk] <= '0;
+        end
+      end
+    end
+  end
+
+  // STAGE 6: PHASE AND PERIOD UPDATE
+  // Every candidate for the next r is computed from registers alone. The step controls arrive late from the
+  // sequencer, so they only select among the candidates at the end of the cycle.
+  function automatic logic [15:0] advanced(input logic [15:0] remainder_old, input logic [15:0] period_old,
+                                           input logic signed [19:0] correction, input logic step_taken);
+    logic signed [21:0] sum;
+    sum = 22'(signed'({1'b0, remainder_old})) + 22'(correction);
+    if (step_taken) begin
+      sum = sum - 22'sd32768;
+      if (remainder_old < 16'h8000) begin
+        sum = sum + 22'(signed'({1'b0, period_old}));
+      end
+    end
+    if (sum < 22'sd0) begin
+      return '0;
+    end else if (sum > 22'sd65535) begin
+      return 16'hFFFF;
+    end
+    return 16'(sum);
+  endfunction
+
+  function automatic logic [15:0] corrected_period(input logic [15:0] period_old, input logic signed [19:0] correction);
+    logic signed [21:0] sum;
+    sum = 22'(signed'({1'b0, period_old})) + 22'(correction);
+    if (sum < 22'(signed'({1'b0, PERIOD_MIN}))) begin
+      return PERIOD_MIN;
+    end else if (sum > 22'(signed'({1'b0, PERIOD_MAX}))) begin
+      return PERIOD_MAX;
+    end
+    return 16'(sum);
+  endfunction
+
+  logic [TRACKS-1:0] track_step;
+  logic [15:0] remainder_next [TRACKS];
+  logic [15:0] period_next [TRACKS];
+
+  always_comb begin
+    for (int tk = 0; tk < TRACKS; tk++) begin
+      logic [15:0] remainder_stepped;
+      logic [15:0] remainder_held;
+      logic [15:0] remainder_restored;
+
+      remainder_stepped = advanced(remainder[tk], period[tk], proportional[tk], 1'b1);
+      remainder_held = advanced(remainder[tk], period[tk], proportional[tk], 1'b0);
+      remainder_restored = advanced(restore_remainder[tk], restore_period[tk], 20'sd0, 1'b1);
+
+      track_step[tk] = step_active && current == 1'(tk);
+      if (restore_hit && current == 1'(tk)) begin
+        remainder_next[tk] = remainder_restored;
+        period_next[tk] = restore_period[tk];
+      end else begin
+        remainder_next[tk] = track_step[tk] ? remainder_stepped : remainder_held;
+        period_next[tk] = corrected_period(period[tk], integral[tk]);
+      end
+    end
+  end
+
+  // Without a step or a correction the candidates equal the registers, so r and T load every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        remainder[tk] <= '0;
+        period[tk] <= PERIOD_MIN;
+      end
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        if (pass_init) begin
+          remainder[tk] <= '0;
+          period[tk] <= seed_period;
+        end else begin
+          remainder[tk] <= remainder_next[tk];
+          period[tk] <= period_next[tk];
+        end
+      end
+    end
+  end
+
+  // LOCK DETECTOR AND SNAPSHOT
+  // The sum needs no saturation, because at most 128 errors of magnitude 256 or less fall between two boundaries.
+  logic [15:0] snap_remainder [TRACKS];
+  logic [15:0] snap_period [TRACKS];
+  logic [15:0] snap_sum [TRACKS];
+  logic [TRACKS-1:0] snap_locked;
+  logic lock_now [TRACKS];
+
+  always_comb begin
+    for (int tk = 0; tk < TRACKS; tk++) begin
+      lock_now[tk] = boundary_j != 5'd0 && error_sum[tk] < lock_threshold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        error_sum[tk] <= '0;
+        snap_remainder[tk] <= '0;
+        snap_period[tk] <= '0;
+        snap_sum[tk] <= '0;
+        recorded_j[tk] <= '0;
+      end
+      snap_locked <= '0;
+      ecp_valid <= '0;
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        if (pass_init) begin
+          error_sum[tk] <= '0;
+          ecp_valid[tk] <= 1'b0;
+          recorded_j[tk] <= '0;
+        end else if (step && backward && current == 1'(tk)) begin
+          if (boundary) begin
+            snap_remainder[tk] <= remainder[tk];
+            snap_period[tk] <= period[tk];
+            snap_sum[tk] <= error_sum[tk];
+            snap_locked[tk] <= lock_now[tk];
+            error_sum[tk] <= 16'(magnitude[tk]);
+            if (lock_now[tk]) begin
+              ecp_valid[tk] <= 1'b1;
+              recorded_j[tk] <= boundary_j;
+            end
+          end else begin
+            error_sum[tk] <= error_sum[tk] + 16'(magnitude[tk]);
+          end
+        end
+      end
+    end
+  end
+
+  // RESTORE
+  // The checkpoint word is stored as read and r is converted in the next cycle, so that the read data meets
+  // nothing but a register on its way from the checkpoint memory.
+  logic [TRACKS-1:0] convert;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        restore_remainder[tk] <= '0;
+        restore_period[tk] <= '0;
+      end
+      convert <= '0;
+      restored <= '0;
+    end else begin
+      for (int tk = 0; tk < TRACKS; tk++) begin
+        convert[tk] <= restore_load[tk];
+        if (restore_load[tk]) begin
+          restore_remainder[tk] <= restore_data[15:0];
+          restore_period[tk] <= restore_data[31:16];
+        end else if (convert[tk]) begin
+          restore_remainder[tk] <= (restore_period[tk] > restore_remainder[tk])
+                                   ? restore_period[tk] - restore_remainder[tk] : 16'd0;
+        end
+        if (flush) begin
+          restored[tk] <= 1'b0;
+        end else if (track_step[tk] && restore_hit) begin
+          restored[tk] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // CHECKPOINT AND HANDOFF OUTPUTS
+  always_comb begin
+    for (int tk = 0; tk < TRACKS; tk++) begin
+      snap_word[64*tk +: 64] = {15'd0, snap_locked[tk], snap_sum[tk], snap_period[tk], snap_remainder[tk]};
+      ecp_j[5*tk +: 5] = recorded_j[tk];
+      hnd_phase[16*tk +: 16] = restored[tk] ? remainder[tk] : 16'd0;
+      hnd_freq[16*tk +: 16] = restored[tk] ? period[tk] : 16'd0;
+    end
+  end
+
+  assign hnd_locked = restored;
+
+endmodule

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+# OPTIONS
+out=build/fourstate
+defines=()
+lanes=8
+for option in "$@"; do
+  case "$option" in
+    --lanes=*)
+      lanes=${option#--lanes=}
+      out=build/fourstate-lanes$lanes
+      ;;
+    --skip-reset)
+      # Deliberately broken case: the resets are never asserted, so the check must fail.
+      defines+=(-DFOURSTATE_SKIP_RESET)
+      out=build/fourstate-skip-reset
+      ;;
+    *)
+      echo "fourstate: unknown option $option" >&2
+      exit 2
+      ;;
+  esac
+done
+
+# TOOLS AND KIT
+for tool in iverilog vvp timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "fourstate: $tool not found" >&2
+    exit 1
+  fi
+done
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "fourstate: PDK_ROOT is not set" >&2
+  exit 1
+fi
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" rtl/tre.sv \
+  rtl/tre_pkg.sv tests/fourstate/tre_fourstate_tb.sv; do
+  if [ ! -f "$file" ]; then
+    echo "fourstate: $file is missing" >&2
+    exit 1
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# CELL MODELS
+# Icarus rejects the timing paths of many cells in the kit's model file, so only the cells that the RTL names are
+# taken from it.
+cell_models=$out/kit_cells.v
+echo '`timescale 1ns/10ps' > "$cell_models"
+for cell in $(grep -ohw 'sg13g2_[a-z0-9_]*' rtl/*.sv | sort -u); do
+  awk -v name="$cell" '$1 == "module" && $2 == name { keep = 1 } keep { print } keep && /^endmodule/ { exit }' \
+    "$cells/sg13g2_stdcell.v" > "$out/cell.v"
+  if [ ! -s "$out/cell.v" ]; then
+    echo "fourstate: no model of $cell in the kit" >&2
+    exit 1
+  fi
+  cat "$out/cell.v" >> "$cell_models"
+done
+rm -f "$out/cell.v"
+
+# BUILD
+sources=(rtl/tre_pkg.sv)
+for file in rtl/*.sv; do
+  if [ "$file" != rtl/tre_pkg.sv ]; then
+    sources+=("$file")
+  fi
+done
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -Ptre_fourstate_tb.LANES="$lanes" -s tre_fourstate_tb -o "$out/fourstate.vvp" \
+  tests/fourstate/tre_fourstate_tb.sv "${sources[@]}" "$cell_models" "$cells/sg13g2_udp.v" \
+  "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" > "$out/build.log" 2>&1 || {
+  cat "$out/build.log" >&2
+  echo "fourstate: the simulation could not be built" >&2
+  exit 1
+}
+
+# RUN
+status=0
+timeout 900 vvp -n "$out/fourstate.vvp" > "$out/fourstate.log" 2>&1 || status=$?
+cat "$out/fourstate.log"
+if [ "$status" -ne 0 ]; then
+  echo "fourstate: the simulation stopped with status $status" >&2
+  exit 1
+fi
+if ! grep -v '\$finish called' "$out/fourstate.log" | tail -n 1 | grep -qx 'FOURSTATE PASS'; then
+  echo "fourstate: unknown outputs or no verdict" >&2
+  exit 1
+fi

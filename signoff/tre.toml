@@ -1,0 +1,58 @@
+include = "signoff/tre.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tre/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tre/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tre/base/6_final.gds"
+
+# MEMORIES
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tre_shift.sdc"]
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous resets, released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regs.done_level", "u_core_rstsync.rst_n_out", "u_port_rstsync.rst_n_out"]
+reason = "request and done levels of the register port handshake, and each domain's reset seen by the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.we_hold", "u_regport.addr_hold", "u_regport.wdata_hold", "u_regs.rdata_hold"]
+reason = "held while the request or done level that qualifies them crosses through its synchronizer"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# POWER
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
