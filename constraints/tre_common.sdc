@@ -108,11 +108,27 @@ if {$::tre_mode eq "shift"} {
 
 # RESETS
 # Each reset is asserted asynchronously and released through synchronizers, so its port is bounded to one period
-# of its own clock and has no hold or removal requirement.
-set_max_delay $core_period -ignore_clock_latency -from $core_reset
+# of its own clock and has no hold or removal requirement. With scan_mode left free the pin reset reaches every
+# register through the synchronizer bypass, which only shift mode uses, so the flow takes the shift bound.
+if {$::tre_mode eq "func"} {
+    set core_reset_bound $core_period
+    set port_reset_bound $port_period
+} else {
+    set core_reset_bound 40.0
+    set port_reset_bound 40.0
+}
+set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset
 set_false_path -hold -from $core_reset
-set_max_delay $port_period -ignore_clock_latency -from $port_reset
+set_max_delay $port_reset_bound -ignore_clock_latency -from $port_reset
 set_false_path -hold -from $port_reset
+
+# TEST CONTROLS IN THE FLOW
+# The flow leaves scan_en and scan_mode free, so that repair also sees the shift paths. Both only change between
+# shift cycles of 40 ns and feed both domains, so the flow bounds their paths to that cycle and does not hold-fix them.
+if {$::tre_mode eq "flow"} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+}
 
 # CROSSINGS BETWEEN CLK AND REG_CLK
 # Request and done levels cross through two-flop synchronizers, and the request word and read data are held stable

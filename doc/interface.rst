@@ -215,6 +215,10 @@ the pins at rising edges before the edge that raises ``hnd_valid``. Then ``S + 1
 starts its own window at sample ``S + 1``, so every sample of a locked track is used by exactly one of the two loops.
 ``hnd_lag`` is at most 24, so a forward loop that keeps the last 27 samples of its track joins without a gap.
 
+``rpl_data`` keeps the last symbol of each track while its ``rpl_valid`` bit is low. ``hnd_locked``, ``hnd_lag``,
+``hnd_phase`` and ``hnd_freq`` change only in the handoff cycle and keep the values of the last handoff until the
+next one. All of them are zero after a core reset.
+
 For a track that did not lock, ``hnd_phase`` and ``hnd_freq`` are zero. When no track locked, the handoff follows the
 backward pass directly, with ``hnd_locked`` and ``hnd_lag`` zero.
 
@@ -358,7 +362,8 @@ addresses are ignored, and unused addresses read zero.
      - RO
      - 15:0 ``N``, 31:16 ``S``
      - 0
-     - newest sample at the last start and last window base of the last forward pass, both modulo 65,536
+     - newest sample at the last start and last window base of the last forward pass, both modulo 65,536. ``S``
+       keeps its value when no track locked
    * - 0x0A
      - ``ECO_FLAG``
      - RO

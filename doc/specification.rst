@@ -104,7 +104,8 @@ Let ``B0`` be the largest multiple of 128 that is at most ``N - 2``. The boundar
 * ``i + 4 + GUARD + D <= 4096``, where ``D`` is the number of samples committed since the start, counted in the cycle
   of step ``i``, and ``GUARD`` is 128.
 
-The second limit keeps the window inside the data written since reset. The third keeps it ahead of the overwrite
+The first row read of the pass may hold samples newer than ``N`` that are not yet committed. They never enter a
+window. The second limit keeps the window inside the data written since reset. The third keeps it ahead of the overwrite
 front. At the window base ``Bj`` each track's state is saved to the checkpoint memory at address ``{track, Bj[11:7]}``.
 The saves of one boundary drain over the next eight cycles. Each track records the largest ``j`` at which it was
 locked.
@@ -309,3 +310,27 @@ Clock gating
 
 Capture, the sequencer, the ring memories and the checkpoint memory are ungated. Every gate is opened by
 ``scan_en`` through its test-enable pin.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``). Synthesis maps registers to the plain twin and the flow
+swaps them before the power grid is built. Chains 0 to 7 run on ``clk`` and are stitched by placement. Chain 8 runs
+on ``reg_clk``, so no chain crosses a clock domain. No chain ends on the first stage of a synchronizer. In shift mode
+``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens every clock gate through its test-enable pin.
+The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+ECO provisions
+--------------
+
+ECOs are made on the routed database, with the memories, pins, power grid and clock tree frozen, and each adds or
+moves at most 1% of the standard cells. The base design leaves room for the two planned changes.
+
+* The timing-error stage of each lane keeps about 1 ns more setup slack than the rest of the lane, because the first
+  change adds a compare of the slicer input against an eighth of full scale and a zeroing of the error there.
+* The register address 0x0A (``ECO_FLAG``) reads zero in the base design. The second change puts a sticky flag with a
+  lane number there, set when a backward pass ends with a track unlocked and cleared by a register read. Its four
+  flip-flops must see both the set and the clear, so they go on the sequencer's ungated clock leaf. The clock tree
+  keeps the leaves near the sequencer and the register file at a fanout of 6 or less, below the kit's limit of 8,
+  and a scan insertion point is left on that leaf. A set wins over a clear in the same cycle.
+* Free sites are left beside each lane's timing-error logic.

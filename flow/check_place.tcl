@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
+if {[info exists ::env(TRE_DATABASE)]} {
+    read_db $::env(TRE_DATABASE)
+} else {
+    read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set failures {}
@@ -19,6 +23,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach mode {func shift} {
     set ::unmatched {}
     read_sdc constraints/tre_$mode.sdc
+    if {[info exists ::env(TRE_EXTRA_SDC)]} {
+        read_sdc $::env(TRE_EXTRA_SDC)
+    }
     foreach query $::unmatched {
         lappend failures "$mode: '$query' matches nothing"
     }

@@ -37,6 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# REPORTS
+# The stock metrics take minutes a stage at this size; flow/report_timing.tcl reports what we judge.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 TRE_CORE_WIDTH ?= 2640
 TRE_CORE_HEIGHT ?= 1650
@@ -54,13 +58,14 @@ export TAPCELL_TCL = $(TRE_FLOW)/keepouts.tcl
 export PDN_TCL = $(TRE_FLOW)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TRE_FLOW)/detail_place.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_FLOW)/repair.tcl

@@ -6,7 +6,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/h
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final place-report grt-report ci-place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route final place-report clock-report grt-report ci-place check-floorplan \
+    check-floorplan-bad check-place-bad
 
 synth:
 	$(ORFS) synth
@@ -31,22 +32,35 @@ final:
 
 # REPORTS
 place-report: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=3_place.odb TRE_MODE=func \
+	    RUN_LOG_NAME_STEM=3_timing_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=3_place.odb TRE_MODE=shift \
+	    RUN_LOG_NAME_STEM=3_timing_shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.py TRE_STAGE_DB=3_place.odb \
+	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/3_place.png RUN_LOG_NAME_STEM=3_picture
+
+clock-report: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl TRE_STAGE_DB=4_cts.odb RUN_LOG_NAME_STEM=4_clock
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=4_cts.odb TRE_MODE=func \
+	    RUN_LOG_NAME_STEM=4_timing_func
 
 grt-report: grt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_channels.tcl TRE_STAGE_DB=5_1_grt.odb RUN_LOG_NAME_STEM=5_channels
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_channels.py TRE_STAGE_DB=5_1_grt.odb \
+	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_row_m.png RUN_LOG_NAME_STEM=5_channels
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=5_1_grt.odb TRE_MODE=func \
+	    RUN_LOG_NAME_STEM=5_timing_func
 
 # CI
-# Synthesis through global placement in its own variant, then the constraint, macro and supply checks and the
-# floorplan check on the placed database.
+# Synthesis through placement in its own variant, then the constraint, macro and supply checks and the floorplan
+# check on the placed database. Global placement skips its routability passes here, which halves its time.
 ci-place:
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-place-checks
 
 .PHONY: ci-place-checks
 ci-place-checks:
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_check
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb GPL_ROUTABILITY_DRIVEN=0
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_check
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
@@ -64,3 +78,17 @@ check-floorplan-bad:
 	grep -q "^FAIL pin sides" $(FLOW_WORK)/cases/floorplan_bad.log
 	grep -q "^FAIL scan flops" $(FLOW_WORK)/cases/floorplan_bad.log
 	@echo "floorplan check failed on the spoiled database, as it must"
+
+# The placement checks must fail on a spoiled database with a constraint that names nothing.
+PLACE_BAD = $(FLOW_WORK)/cases/place_bad.odb
+check-place-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/place_bad.tcl TRE_STAGE_DB=3_place.odb \
+	    TRE_DATABASE=$(PLACE_BAD) RUN_LOG_NAME_STEM=place_bad
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_DATABASE=$(PLACE_BAD) \
+	    TRE_EXTRA_SDC=$(CURDIR)/tests/cases/place_bad.sdc RUN_LOG_NAME_STEM=place_bad_check \
+	    > $(FLOW_WORK)/cases/place_bad.log 2>&1
+	grep "^FAIL" $(FLOW_WORK)/cases/place_bad.log | cut -c1-160
+	grep -q "matches nothing" $(FLOW_WORK)/cases/place_bad.log
+	grep -q "unconstrained endpoint" $(FLOW_WORK)/cases/place_bad.log
+	grep -q "is not on a POWER net" $(FLOW_WORK)/cases/place_bad.log
+	@echo "placement checks failed on the spoiled database, as they must"

@@ -1,13 +1,15 @@
 # Hook scripts that the stock rules do not list, so that a change restarts the stage that reads it.
 TRE_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
+$(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(FAST_LIB_FILES)
 $(RESULTS_DIR)/1_synth.odb: $(TRE_FLOW_DIR)../constraints/tre_common.sdc
 $(RESULTS_DIR)/2_1_floorplan.odb: $(TRE_FLOW_DIR)scan.tcl $(TRE_FLOW_DIR)slots.tcl $(TRE_FLOW_DIR)tracks.tcl \
     $(TRE_FLOW_DIR)fastroute.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(TRE_FLOW_DIR)slots.tcl
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TRE_FLOW_DIR)slots.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(TRE_FLOW_DIR)chains.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(TRE_FLOW_DIR)repair.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(TRE_FLOW_DIR)global_place.tcl $(TRE_FLOW_DIR)capture.tcl $(TRE_FLOW_DIR)chains.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(TRE_FLOW_DIR)detail_place.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(TRE_FLOW_DIR)repair.tcl $(TRE_FLOW_DIR)memory_clock.tcl
 
 $(TRE_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(dir $@)

@@ -26,7 +26,7 @@ foreach scene {slow fast} {
 check_setup -verbose
 
 # FAILING ENDPOINTS
-report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format summary
 report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end
 
 # WORST PATHS

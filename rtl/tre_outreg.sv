@@ -43,11 +43,15 @@ module tre_outreg #(
         handoff_freq <= '0;
       end else begin
         replay_valid <= rpl_valid_in[track];
-        replay_data <= rpl_data_in[8*track +: 8];
         handoff_valid <= hnd_valid_in;
-        handoff_locked <= hnd_locked_in[track];
-        handoff_phase <= hnd_phase_in[16*track +: 16];
-        handoff_freq <= hnd_freq_in[16*track +: 16];
+        if (rpl_valid_in[track]) begin
+          replay_data <= rpl_data_in[8*track +: 8];
+        end
+        if (hnd_valid_in) begin
+          handoff_locked <= hnd_locked_in[track];
+          handoff_phase <= hnd_phase_in[16*track +: 16];
+          handoff_freq <= hnd_freq_in[16*track +: 16];
+        end
       end
     end
 
@@ -63,7 +67,7 @@ module tre_outreg #(
   always_ff @(posedge clk_lane[0] or negedge rst_n) begin
     if (!rst_n) begin
       hnd_lag <= '0;
-    end else begin
+    end else if (hnd_valid_in) begin
       hnd_lag <= hnd_lag_in;
     end
   end

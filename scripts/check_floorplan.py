@@ -6,6 +6,7 @@ import odb
 
 UTILIZATION = (0.42, 0.50)
 HALO_UM = 12.0
+CAPTURE_UM = 100.0
 CHANNEL_MAX_DENSITY = 50.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 SUPPLY_PIN_LAYER = "TopMetal2"
@@ -254,6 +255,43 @@ def check_keepouts(block, macros, report):
                  f"{HALO_UM} um halos, partial blockages in front of {len(macros)} pin edges")
 
 
+def check_capture(block, macros, report):
+    faults = []
+    registers = 0
+    for macro in macros:
+        for iterm in macro.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
+                continue
+            pin = iterm.getBBox()
+            front = [iterm.getNet()]
+            seen = set()
+            for _ in range(4):
+                following = []
+                for net in front:
+                    for sink in net.getITerms():
+                        inst = sink.getInst()
+                        if sink.getMTerm().getIoType() != "INPUT" or inst.getMaster().isBlock() \
+                                or inst.getName() in seen:
+                            continue
+                        seen.add(inst.getName())
+                        if inst.getMaster().isSequential():
+                            registers += 1
+                            box = inst.getBBox()
+                            distance = (abs((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2)
+                                        + abs((box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2))
+                            if microns(block, distance) > CAPTURE_UM:
+                                faults.append(f"{inst.getName()} is {microns(block, distance):.0f} um from "
+                                              f"{macro.getName()}/{iterm.getMTerm().getName()}")
+                            continue
+                        for output in inst.getITerms():
+                            if output.getMTerm().getIoType() == "OUTPUT" and output.getNet() is not None:
+                                following.append(output.getNet())
+                front = following
+    if registers == 0:
+        faults.append("no register takes a memory output")
+    report.check("read capture", faults, f"{registers} registers within {CAPTURE_UM:.0f} um of their memory pins")
+
+
 def bterm_box(block, bterm):
     boxes = [box_um(block, box) for pin in bterm.getBPins() for box in pin.getBoxes()]
     return boxes[0] if boxes else None
@@ -361,7 +399,8 @@ def check_scan(block, report):
     report.check("scan flops", faults, f"{len(flops)} {SCAN_FLOP}, all enabled by scan_en")
 
     faults = []
-    domain = {flop.getName(): source_port(flop.findITerm("CLK")) for flop in flops}
+    domain = {inst.getName(): source_port(inst.findITerm("CLK")) for inst in block.getInsts()
+              if inst.getMaster().isSequential() and inst.findITerm("CLK") is not None}
     chained = {}
     lengths = []
     for chain in range(9):
@@ -421,6 +460,7 @@ def main():
     core = check_utilization(block, report)
     macros, rows = check_macros(block, core, report)
     check_keepouts(block, macros, report)
+    check_capture(block, macros, report)
     check_pins(block, rows, report)
     check_layers(block, report)
     check_scan(block, report)

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 module tre_tb;
-  import tre_tb_pkg::*;
+
+`include "tre_tb_layout.svh"
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -134,7 +135,9 @@ module tre_tb;
     turns = int'(plan_mem[PLAN_TURNS]);
     candidates = int'(plan_mem[PLAN_CANDIDATES]);
     fillers = int'(plan_mem[PLAN_FILLERS]);
-    if (turns == 0 && test != "regs_empty")
+    if (plan_mem[PLAN_SLOT_SEED] != 0)
+      lfsr = plan_mem[PLAN_SLOT_SEED][15:0];
+    if (turns == 0)
       fail($sformatf("no turnarounds in %splan.hex", folder));
     if (plan_mem[PLAN_TRACKS] != 32'd8)
       fail("the cases are not written for eight tracks");
@@ -158,7 +161,9 @@ module tre_tb;
 
   // SAMPLE STREAM
   // Words go out in two slots of every five clk cycles, never on consecutive edges. With a slot
-  // seed the two slots of each frame are drawn from an LFSR instead of the fixed pair 0 and 2.
+  // seed the two slots of each frame are drawn from an LFSR instead of the fixed pair 0 and 2, and
+  // one frame in eight starts a gap of one to four empty frames. The gaps let the writer stand at
+  // any offset within a row when the forward pass ends, which a steady stream never does.
   localparam int STREAM_OFF = 0;
   localparam int STREAM_DATA = 1;
   localparam int STREAM_JUNK = 2;
@@ -176,6 +181,8 @@ module tre_tb;
   logic [15:0] lfsr = 16'h0001;
   int slot_first = 0;
   int slot_second = 2;
+  int gap_frames = 0;
+  int stall_offset = -1;
   bit exhausted = 1'b0;
 
   always @(posedge clk) begin
@@ -193,6 +200,10 @@ module tre_tb;
     frame_slot = int'(upcoming % 5);
     if (frame_slot == 0 && plan_mem[PLAN_SLOT_SEED] != 0) begin
       lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      if (gap_frames > 0)
+        gap_frames = gap_frames - 1;
+      else if (lfsr[15:13] == 3'd5)
+        gap_frames = 1 + int'(lfsr[9:8]);
       case (lfsr % 5)
         0: begin slot_first = 0; slot_second = 2; end
         1: begin slot_first = 0; slot_second = 3; end
@@ -201,7 +212,8 @@ module tre_tb;
         default: begin slot_first = 2; slot_second = 4; end
       endcase
     end
-    open = (frame_slot == slot_first || frame_slot == slot_second) && !sent_last;
+    open = (frame_slot == slot_first || frame_slot == slot_second) && !sent_last && gap_frames == 0
+           && !(stall_offset >= 0 && smp_count % 8 == stall_offset);
 
     smp_valid = 1'b0;
     drive_counted = 1'b0;
@@ -394,6 +406,7 @@ module tre_tb;
   int turnarounds_done = 0;
   int turnarounds_checked = 0;
   int post_checks = 0;
+  int span_last = 0;
 
   int result_candidate = -1;
   int result_last_base = 0;
@@ -637,6 +650,7 @@ module tre_tb;
     abandon_turn();
     forget_registers();
     turnarounds_done = 0;
+    span_last = 0;
   endtask
 
   task automatic drive_counted_off();
@@ -707,16 +721,17 @@ module tre_tb;
   endtask
 
   // TURNAROUND FLOW
-  task automatic post_handoff_checks(input int count, input logic [7:0] locked, input int lag, input int last_base);
+  task automatic post_handoff_checks(input int count, input logic [7:0] locked, input int lag, input int last_base,
+                                     input int span_kept);
     logic [31:0] value;
     reg_read(ADDR_LAST_RESULT, value);
     if (value[7:0] !== locked || int'(value[13:8]) != lag || value[31:14] !== '0)
       fail($sformatf("LAST_RESULT 0x%08h after a handoff with locked 0x%02h and lag %0d", value, locked, lag));
-    if (locked != 8'h00) begin
-      reg_read(ADDR_LAST_SPAN, value);
-      if (int'(value[31:16]) != (last_base & 16'hFFFF))
-        fail($sformatf("LAST_SPAN.S is %0d, the handoff says S=%0d", value[31:16], last_base));
-    end
+    reg_read(ADDR_LAST_SPAN, value);
+    if (locked != 8'h00 && int'(value[31:16]) != (last_base & 16'hFFFF))
+      fail($sformatf("LAST_SPAN.S is %0d, the handoff says S=%0d", value[31:16], last_base));
+    if (locked == 8'h00 && int'(value[31:16]) != (span_kept & 16'hFFFF))
+      fail($sformatf("LAST_SPAN.S is %0d after a turnaround with no lock, it was %0d", value[31:16], span_kept));
     reg_read(ADDR_STATUS, value);
     if (int'(value[31:16]) != (count & 16'hFFFF))
       fail($sformatf("STATUS.TURNAROUNDS is %0d after %0d handoffs", value[31:16], count));
@@ -770,9 +785,11 @@ module tre_tb;
                      + cand_word(index, result_candidate, CAND_LAST_COUNT) - 1,
                      result_writer, result_lag, result_locked));
     post_checks++;
+    if (result_locked != 8'h00)
+      span_last = result_last_base;
     fork
       begin
-        post_handoff_checks(turnarounds_done, result_locked, result_lag, result_last_base);
+        post_handoff_checks(turnarounds_done, result_locked, result_lag, result_last_base, span_last);
         post_checks--;
       end
     join_none
@@ -1195,6 +1212,15 @@ module tre_tb;
     programmed[ADDR_SCRATCH] = value;
   endtask
 
+  function automatic bit sweep_near_writer();
+    for (int candidate = 0; candidate < candidates; candidate++)
+      if (alive[candidate] && position[candidate][0] > 0 && previous_base[candidate][0] + 40 >= smp_count)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The first eight turnarounds hold the writer at offset 0 to 7 of its row once the sweep comes near,
+  // so that the pass ends on each offset. The others end wherever the gapped stream leaves the writer.
   task automatic run_dr1_end();
     int offsets [8];
     int covered;
@@ -1202,7 +1228,15 @@ module tre_tb;
     foreach (offsets[index])
       offsets[index] = 0;
     for (int index = 0; index < turns; index++) begin
-      run_turn(index);
+      program_turn(index);
+      start_turn(index, 1'b0);
+      if (index < 8) begin
+        while (turn_active && !sweep_near_writer())
+          @(negedge clk);
+        stall_offset = index;
+      end
+      finish_turn(index);
+      stall_offset = -1;
       offsets[(result_writer) % 8]++;
       note($sformatf("turnaround %0d: A=%0d lag %0d S=%0d writer offset %0d", index, result_writer, result_lag,
                      result_last_base, result_writer % 8));
@@ -1260,11 +1294,22 @@ module tre_tb;
     run_turn(4);
   endtask
 
+  // During each forward pass speed-OK pulses high and srv_speed changes. Neither may touch the
+  // running turnaround.
   task automatic run_wrap();
     power_on(0, 1'b0);
     traffic = 1'b1;
-    for (int index = 0; index < turns; index++)
-      run_turn(index);
+    for (int index = 0; index < turns; index++) begin
+      program_turn(index);
+      start_turn(index, 1'b0);
+      wait (seen[1] > 100 || !turn_active);
+      @(negedge clk);
+      srv_speed_ok = 1'b1;
+      srv_speed = 16'hC123;
+      wait_cycles(200);
+      srv_speed_ok = 1'b0;
+      finish_turn(index);
+    end
   endtask
 
   initial begin

@@ -4,9 +4,15 @@ set block [ord::get_db_block]
 
 # ring 5 turned on its side, ring 3 with its pins toward band B
 foreach inst [$block getInsts] {
-    if {[string match {u_ring.gen_macro?5?.u_sram.u_macro} [$inst getName]]} { $inst setOrient R90 }
-    if {[string match {u_ring.gen_macro?3?.u_sram.u_macro} [$inst getName]]} { $inst setOrient R0 }
-    if {[string match {u_ring.gen_macro?0?.u_sram.u_macro} [$inst getName]]} { set ring [$inst getBBox] }
+    if {[string match {u_ring.gen_macro*5*.u_sram.u_macro} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+    }
+    if {[string match {u_ring.gen_macro*3*.u_sram.u_macro} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+    }
+    if {[string match {u_ring.gen_macro*0*.u_sram.u_macro} [$inst getName]]} { set ring [$inst getBBox] }
 }
 
 # sample valid pin on the east edge

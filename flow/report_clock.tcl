@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tre_func.sdc
+if {[regexp {^5_} $::env(TRE_STAGE_DB)]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# MEMORY CLOCK LEAD
+# The lead of each memory is the mean arrival at the registers of clk less the arrival at its A_CLK, per corner.
+set memories [::clock_arrival::macros]
+set arrivals [dict get [::clock_arrival::latencies {}] clk]
+set register_times {}
+set memory_times {}
+dict for {pin corners} $arrivals {
+    set cell [[[$pin instance] cell] name]
+    dict for {corner time} $corners {
+        if {$cell in $memories} {
+            dict set memory_times [sta::get_full_name $pin] $corner $time
+        } else {
+            dict lappend register_times $corner $time
+        }
+    }
+}
+foreach corner [dict keys $register_times] {
+    set times [dict get $register_times $corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clk registers, %s: %d sinks, arrival %.3f to %.3f ns, mean %.3f ns" $corner [llength $times] \
+        [expr {1e9 * [tcl::mathfunc::min {*}$times]}] [expr {1e9 * [tcl::mathfunc::max {*}$times]}] [expr {1e9 * $mean}]]
+    dict for {pin corners} $memory_times {
+        set time [dict get $corners $corner]
+        puts [format "  %-45s %s: arrival %.3f ns, lead %.3f ns" $pin $corner [expr {1e9 * $time}] [expr {1e9 * ($mean - $time)}]]
+    }
+}
+report_clock_skew -setup
