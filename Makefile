@@ -2,12 +2,13 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all ci lint model bench fourstate signoff-quick signoff-early signoff clean
+.PHONY: all ci lint model bench fourstate fourstate-broken signoff-quick signoff-early signoff clean
 
 all: ci
 
 include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -21,6 +22,14 @@ CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
 lint:
 	verilator --lint-only -Wall --top-module tre -DFUNCTIONAL -Irtl tb/lint.vlt $(RTL_FILES) -v $(CELL_MODELS) \
 	    $(addprefix -v ,$(KIT_MODELS))
+
+# FOUR-STATE RESET CHECK
+fourstate:
+	bash scripts/fourstate.sh
+
+# The check must fail when the reset is left out.
+fourstate-broken:
+	! bash scripts/fourstate.sh --skip-reset
 
 signoff-quick:
 	signoff run signoff/tre.toml --only lock,design,bench --out build/signoff/quick

@@ -1,11 +1,11 @@
 # OWN CHECKS
-# Scan shift, idle power and memory clock lead, each on the latest database of the flow that it can judge.
 CHECKS_VARIANT ?= base
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2/tre/$(CHECKS_VARIANT)
 CHECKS_WORK = build/checks
 CHECKS_CASES = $(CHECKS_WORK)/cases
 
-SCAN_DESIGN ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+SCAN_DESIGN ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb \
+    3_3_place_gp.odb)))
 POWER_DESIGN ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v $(CHECKS_RESULTS)/1_2_yosys.v))
 POWER_SPEF ?= $(if $(filter %/6_final.v,$(POWER_DESIGN)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 LEAD_DATABASE ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/4_cts.odb))
@@ -53,7 +53,7 @@ idle-power-broken:
 	    --out $(CHECKS_WORK)/idle_power_broken > $(CHECKS_CASES)/idle_power_broken.log 2>&1
 	cat $(CHECKS_CASES)/idle_power_broken.log
 	grep -q "^idle_power: FAIL, idle standard-cell power is" $(CHECKS_CASES)/idle_power_broken.log
-	@echo "idle-power-broken: the idle power check failed with every clock gate held open, as it must"
+	@echo "idle-power-broken: the idle power check failed with 2,000 registers toggling between turnarounds, as it must"
 
 clock-lead-broken:
 	@test -n "$(LEAD_DATABASE)" || { echo "clock-lead-broken: no database after clock tree synthesis in $(CHECKS_RESULTS)"; exit 1; }

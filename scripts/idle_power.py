@@ -31,19 +31,20 @@ def build(netlist, out):
         includes = [f"-I{ROOT / name}" for name in bench["inc"]]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CheckError(f"no bench in design.json: {error}")
-    for source in sources:
+    configuration = ROOT / "scripts" / "idle_power.vlt"
+    for source in [configuration, *sources]:
         if not source.is_file():
             raise CheckError(f"{source} is missing")
     objects = out / "obj"
     shutil.rmtree(objects, ignore_errors=True)
 
-    # Optimized C++ of a whole netlist takes gcc most of an hour, and the unoptimized model still runs a bench run in
-    # seconds.
+    # The model is compiled without optimization, because gcc takes most of an hour to optimize the whole netlist and
+    # the plain model still runs the workload in about two minutes.
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
          "--top-module", "idle_power", "-DFUNCTIONAL", "--trace", "--trace-underscore", "--output-split", "20000",
          "--output-split-cfuncs", "2000", "--build-jobs", "4", "--verilate-jobs", "4", "-CFLAGS", "-O0",
          "--Mdir", str(objects), "-o", "idle_power", *includes,
-         *map(str, cell_models(out)), *map(str, memories), str(netlist), *map(str, sources)],
+         str(configuration), *map(str, cell_models(out)), *map(str, memories), str(netlist), *map(str, sources)],
         out / "build.log", BUILD_SECONDS)
     return objects / "idle_power"
 

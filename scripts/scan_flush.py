@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -31,15 +32,20 @@ def run(command, log, seconds, cwd=None, environment=None):
     if shutil.which(tool) is None:
         raise CheckError(f"{tool} is not on PATH")
     variables = dict(os.environ, **(environment or {}))
-    try:
-        with open(log, "w") as stream:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=seconds, cwd=cwd,
-                                    env=variables)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{tool} did not finish within {seconds} s, see {log}")
-    if result.returncode != 0:
+
+    # The tool runs in a session of its own, so that a time-out also ends the compilers that it started.
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=variables,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"{tool} did not finish within {seconds} s, see {log}")
+    if status != 0:
         tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        raise CheckError(f"{tool} stopped with status {result.returncode}, see {log}\n    " + "\n    ".join(tail))
+        raise CheckError(f"{tool} stopped with status {status}, see {log}\n    " + "\n    ".join(tail))
 
 
 def kit_file(*parts):

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each run below was made with the flow in ``flow/`` on the IHP SG13G2 kit, LANES = 8 unless noted. Timing is the
+func mode at the slow corner (hold at the fast corner), with 5% derates and 250 ps setup uncertainty; before the
+clock tree it is read with ideal clocks. Overflow is the global router's total, area the standard-cell area
+without fill. A dash marks a figure the run did not reach. The records beside this file hold the tool's lines,
+the diagnosis and the fix of each run that decided something.
+
+=====================  ===========  ========  =========  =========  ========  =====  ===========
+run                    stage        WNS ns    TNS ns     hold ns    overflow  DRC    area um2
+=====================  ===========  ========  =========  =========  ========  =====  ===========
+000 trial synthesis    synthesis    --        --         --         --        --     631,785
+001 first placement    placement    -3.128    -1006.2    --         --        --     808,976
+002 placed timing      placement    -0.662    -20.5      --         --        --     811,133
+003 row-M congestion   global route -1.719    -425.9     -0.455     2,969     --     about 952,000
+004 memory clock       global route (see record 004)
+=====================  ===========  ========  =========  =========  ========  =====  ===========
+
+Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
+
+    make synth                  # or floorplan, place, cts, grt, route, final; each restarts from the stage that changed
+    make place-report           # func and shift timing of the placement, and its picture
+    make clock-report           # clock arrival and memory clock lead after the tree
+    make grt-report             # row-M track count, congestion picture; fails while overflow remains
+    make check-floorplan        # floorplan and scan targets on the placed database
+    make ci-place               # CI: synthesis to placement in variant ci, then both checks
+    make check-floorplan-bad    # both checks must fail on spoiled copies of the placement
+    make check-place-bad
