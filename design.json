@@ -34,7 +34,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=regs"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=regs", "+test=reset_core", "+test=reset_port",
+                 "+test=dr1_end", "+test=dr5_same", "+test=dr7_start", "+test=wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tre_model.py",

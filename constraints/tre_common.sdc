@@ -32,12 +32,15 @@ if {$::tre_mode eq "func"} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.050 [all_outputs]
-set_load 0.025 [get_ports {rpl_* hnd_*}]
+if {$::tre_mode ne "shift"} {
+    set_load 0.025 [get_ports {rpl_* hnd_*}]
+}
 
 # MEMORY OUTPUTS
 # The memory views limit every output to 6.4e-14 pF, a unit slip for 64 fF that no load meets, so the outputs are
 # held to 64 fF here.
-set_max_capacitance 0.064 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
+set memories [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_max_capacitance 0.064 [get_pins -of_objects $memories -filter "direction == output"]
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
@@ -56,8 +59,10 @@ set servo_inputs [get_ports {srv_speed_ok srv_speed[*]}]
 set port_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set port_outputs [get_ports {reg_ack reg_rdata[*]}]
 set detector_outputs [get_ports {rpl_* hnd_*}]
-set core_test_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_test_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7]}]
 set port_test_inputs [get_ports {scan_in[8]}]
 set port_test_outputs [get_ports {scan_out[8]}]
 

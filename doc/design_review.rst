@@ -52,7 +52,7 @@ First review
      - With four lanes two tracks share a checkpoint word, and the ring limits fit one build only.
      - medium
      - Checkpoints are addressed ``{track, t[11:7]}`` in both builds, and the specification gives limits per build.
-     - not built: the trial synthesis chose eight lanes, and the four-lane build is not simulated
+     - ``dr5_same``, ``wrap``, ``workload`` at LANES = 4, the build that the trial synthesis chose
    * - DR-7
      - After a core reset a speed-OK edge is lost, the backward pass runs into samples from before the reset, or SEEK
        has no start when no lane locks.

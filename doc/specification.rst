@@ -219,7 +219,8 @@ The error of step ``i`` reaches the loop filter at step ``i + 5``. Let ``a`` be 
 ``T'`` and ``r'`` are the state of step ``i + 1``. The new ``r`` depends only on the old ``r``, so the choice of the
 next window is made in one cycle.
 
-After the last step of the forward pass the lane applies the five errors still in flight, one a cycle, with the
+After the last step of the forward pass the lane applies the errors still in flight (five at LANES = 8, three at
+LANES = 4), one a cycle, with the
 same formulas but without the ``- 0x8000 + T`` part. The result is the handoff state for base ``S + 1``.
 
 The loop latency is six cycles: the samples of step ``i`` enter the interpolator in cycle ``i``, and the phase

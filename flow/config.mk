@@ -5,7 +5,7 @@ export PLATFORM = ihp-sg13g2
 
 TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 TRE_FLOW := $(TRE_ROOT)/flow
-LANES ?= 8
+LANES ?= 4
 TRE_RTL_FILES ?= $(addprefix $(TRE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRE_ROOT)/design.json"))["files"]))'))
 
 TRE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -24,11 +24,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(TRE_MACROS),$(TRE_VIEWS)/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# SYNTHESIS
 # Scan flops are all sg13g2_sdfrbp_1, so synthesis maps every register to its plain twin sg13g2_dfrbp_1.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 \
                         sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
-
-# SYNTHESIS
 export VERILOG_FILES = $(TRE_RTL_FILES)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang
@@ -45,6 +44,7 @@ export SKIP_REPORT_METRICS = 1
 TRE_CORE_WIDTH ?= 2640
 TRE_CORE_HEIGHT ?= 1650
 TRE_CORE_MARGIN ?= 15
+export TRE_CHECKPOINT ?= middle
 export CORE_AREA := $(shell awk -v w=$(TRE_CORE_WIDTH) -v h=$(TRE_CORE_HEIGHT) -v m=$(TRE_CORE_MARGIN) \
     'BEGIN { x = int(m / 0.48 + 0.5) * 0.48; y = int(m / 3.78 + 0.5) * 3.78; \
              printf "%.2f %.2f %.2f %.2f", x, y, x + int(w / 0.48 + 0.5) * 0.48, y + int(h / 3.78 + 0.5) * 3.78 }')
@@ -77,3 +77,7 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global routing gives up after ten rounds on overflow, which takes about ten minutes here; the stock thirty
+# rounds ran for over an hour on row M. The channel report routes on past overflow for its picture.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose

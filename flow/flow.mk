@@ -44,30 +44,41 @@ clock-report: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=4_cts.odb TRE_MODE=func \
 	    RUN_LOG_NAME_STEM=4_timing_func
 
-grt-report: grt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_channels.py TRE_STAGE_DB=5_1_grt.odb \
-	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_row_m.png RUN_LOG_NAME_STEM=5_channels
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=5_1_grt.odb TRE_MODE=func \
+grt-report: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_probe.tcl TRE_STAGE_DB=4_cts.odb RUN_LOG_NAME_STEM=5_probe
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TRE_STAGE_DB=5_probe.odb TRE_MODE=func \
 	    RUN_LOG_NAME_STEM=5_timing_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_channels.py TRE_STAGE_DB=5_probe.odb \
+	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_row_m.png \
+	    TRE_CONGESTION=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_probe_congestion.rpt \
+	    TRE_ROUTE_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_probe.log RUN_LOG_NAME_STEM=5_channels
 
 # CI
 # Synthesis through placement in its own variant, then the constraint, macro and supply checks and the floorplan
 # check on the placed database. Global placement skips its routability passes here, which halves its time.
 ci-place:
-	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-place-checks
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-placement ci-place-checks
 
-.PHONY: ci-place-checks
-ci-place-checks:
+.PHONY: ci-placement ci-place-checks floorplan-bad place-bad
+ci-placement:
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb GPL_ROUTABILITY_DRIVEN=0
+
+ci-place-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_check
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
 
-# The floorplan check must fail on a placed database spoiled by tests/cases/floorplan_bad.tcl.
-FLOORPLAN_BAD = $(FLOW_WORK)/cases/floorplan_bad.odb
+# Both checks must fail on spoiled copies of the CI placement, which is built first if it is missing.
 check-floorplan-bad:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-placement floorplan-bad
+
+check-place-bad:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=ci ci-placement place-bad
+
+FLOORPLAN_BAD = $(FLOW_WORK)/cases/floorplan_bad.odb
+floorplan-bad:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad.tcl TRE_STAGE_DB=3_place.odb \
 	    TRE_DATABASE=$(FLOORPLAN_BAD) RUN_LOG_NAME_STEM=floorplan_bad
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_DATABASE=$(FLOORPLAN_BAD) \
@@ -79,9 +90,8 @@ check-floorplan-bad:
 	grep -q "^FAIL scan flops" $(FLOW_WORK)/cases/floorplan_bad.log
 	@echo "floorplan check failed on the spoiled database, as it must"
 
-# The placement checks must fail on a spoiled database with a constraint that names nothing.
 PLACE_BAD = $(FLOW_WORK)/cases/place_bad.odb
-check-place-bad:
+place-bad:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/place_bad.tcl TRE_STAGE_DB=3_place.odb \
 	    TRE_DATABASE=$(PLACE_BAD) RUN_LOG_NAME_STEM=place_bad
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_DATABASE=$(PLACE_BAD) \

@@ -1,4 +1,4 @@
-# Hook scripts that the stock rules do not list, so that a change restarts the stage that reads it.
+# STAGE DEPENDENCIES
 TRE_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(FAST_LIB_FILES)

@@ -5,7 +5,7 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set slots [tre_slots]
 
 # MACRO HALOS
-set halo 12.0
+set halo [dict get $slots halo]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PIN CHANNELS
@@ -27,11 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # ROW-M OPENINGS
-# The two openings of row M carry the crossing buses between the bands, so the placer keeps them mostly free.
+# A narrow opening of row M carries the crossing buses between the bands, so the placer keeps it mostly free.
 set middle [dict get $slots rows middle]
 set height [dict get $slots height]
-foreach gap [dict get $slots gaps] {
-    lassign $gap x_low x_high
+foreach opening [dict get $slots openings] {
+    lassign $opening x_low x_high
+    if {$x_high - $x_low > 400.0} continue
     create_blockage -region [list [expr {$x_low + $halo}] [expr {$middle - $halo}] \
         [expr {$x_high - $halo}] [expr {$middle + $height + $halo}]] -max_density 30
 }

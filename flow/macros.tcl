@@ -46,9 +46,7 @@ foreach inst [$block getInsts] {
         set x [lindex [dict get $slots columns] $column]
         set y [dict get $slots rows $row]
     } elseif {[regexp {^u_ckpt\.u_sram\.u_macro$} $name]} {
-        set facing up
-        set x [lindex [dict get $slots columns] 1]
-        set y [dict get $slots checkpoint_y]
+        lassign [dict get $slots checkpoint] x y facing
     } else {
         error "macro $name has no slot in the floorplan"
     }

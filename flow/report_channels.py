@@ -33,21 +33,21 @@ def main():
     block = database.getChip().getBlock()
     micron = block.getDbUnitsPerMicron()
 
-    row = {}
+    rings = {}
     for inst in block.getInsts():
-        name = inst.getName()
-        ring = re.match(r"^u_ring\.gen_macro\\?\[(\d+)\\?\]", name)
-        if ring and int(ring.group(1)) in (3, 4):
-            row[int(ring.group(1))] = inst.getBBox()
-        elif name.startswith("u_ckpt.u_sram.u_macro"):
-            row["checkpoint"] = inst.getBBox()
-    if len(row) != 3:
-        raise RuntimeError("row M needs ring 3, the checkpoint memory and ring 4")
-    bottom = min(box.yMin() for box in row.values())
-    top = max(box.yMax() for box in row.values())
+        ring = re.match(r"^u_ring\.gen_macro\\?\[(\d+)\\?\]", inst.getName())
+        if inst.getMaster().isBlock() and ring:
+            rings[int(ring.group(1))] = inst.getBBox()
+    if 3 not in rings or 4 not in rings:
+        raise RuntimeError("row M needs ring 3 and ring 4")
+    bottom = min(rings[3].yMin(), rings[4].yMin())
+    top = max(rings[3].yMax(), rings[4].yMax())
     middle = (bottom + top) // 2
-    openings = [("west", row[3].xMax(), row["checkpoint"].xMin()),
-                ("east", row["checkpoint"].xMax(), row[4].xMin())]
+    row = sorted((inst.getBBox() for inst in block.getInsts()
+                  if inst.getMaster().isBlock() and inst.getBBox().yMin() < middle < inst.getBBox().yMax()),
+                 key=lambda box: box.xMin())
+    openings = [(f"opening {index + 1}", left.xMax(), right.xMin())
+                for index, (left, right) in enumerate(zip(row, row[1:]))]
 
     # CROSSING SIGNALS
     crossing = {name: {layer: set() for layer in VERTICAL} for name, _, _ in openings}
@@ -79,7 +79,7 @@ def main():
         raise RuntimeError(f"{path} holds no route guides")
 
     print("Row M openings: signals crossing against vertical tracks")
-    print(f"{'opening':8} {'width um':>9} {'layer':7} {'tracks':>7} {'usable':>7} {'crossing':>9} {'use':>6}")
+    print(f"{'opening':10} {'width um':>9} {'layer':7} {'tracks':>7} {'usable':>7} {'crossing':>9} {'use':>6}")
     total_tracks = total_usable = 0
     for name, low, high in openings:
         width = (high - low) / micron
@@ -89,7 +89,7 @@ def main():
             used = len(crossing[name][layer])
             total_tracks += tracks
             total_usable += usable
-            print(f"{name:8} {width:9.1f} {layer:7} {tracks:7d} {usable:7d} {used:9d} {used / usable:6.1%}")
+            print(f"{name:10} {width:9.1f} {layer:7} {tracks:7d} {usable:7d} {used:9d} {used / usable:6.1%}")
     nets = set()
     for name, _, _ in openings:
         for layer in VERTICAL:
@@ -98,32 +98,43 @@ def main():
           f"({total_usable} after the {ADJUSTMENT:.0%} adjustment)")
 
     # CONGESTION PICTURE
-    capacity = CELL_UM / 0.48
-    blocked = numpy.zeros((rows, columns), dtype=bool)
-    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    for box in macros:
-        blocked[int(box.yMin() / micron / CELL_UM):int(box.yMax() / micron / CELL_UM),
-                int(box.xMin() / micron / CELL_UM):int(box.xMax() / micron / CELL_UM)] = True
-    vertical = (demand["Metal2"] + demand["Metal4"]) / (2 * capacity * (1 - ADJUSTMENT))
-    horizontal = (demand["Metal3"] + demand["Metal5"]) / (numpy.where(blocked, 1, 2) * capacity * (1 - ADJUSTMENT))
-    usage = numpy.maximum(vertical, horizontal)
-    window_low = int((bottom / micron - 250) / CELL_UM)
-    window_high = int((top / micron + 250) / CELL_UM)
-    usage = usage[max(0, window_low):min(rows, window_high)][::-1]
-    blocked = blocked[max(0, window_low):min(rows, window_high)][::-1]
-    level = numpy.clip(usage, 0, 1.2) / 1.2
-    image = numpy.zeros(usage.shape + (3,), dtype=numpy.uint8)
-    image[..., 0] = (255 * numpy.clip(2 * level, 0, 1)).astype(numpy.uint8)
-    image[..., 1] = (255 * numpy.clip(2 - 2 * level, 0, 1)).astype(numpy.uint8)
-    image[..., 2] = 40
-    image[blocked & (usage < 0.05)] = (110, 110, 130)
-    image[usage > 1.0] = (255, 0, 255)
-    scale = max(1, 1000 // image.shape[1])
+    # Route guides give the demand of the vertical layers; the router's own report gives the overflowing gcells.
+    capacity = 2 * CELL_UM / 0.48 * (1 - ADJUSTMENT)
+    usage = (demand["Metal2"] + demand["Metal4"]) / capacity
+    image = numpy.full((rows, columns, 3), 255, dtype=numpy.uint8)
+    level = numpy.clip(usage, 0, 1)[..., None]
+    image[:] = (255 - level * numpy.array([215, 150, 40])).astype(numpy.uint8)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            image[int(box.yMin() / micron / CELL_UM):int(box.yMax() / micron / CELL_UM),
+                  int(box.xMin() / micron / CELL_UM):int(box.xMax() / micron / CELL_UM)] = (150, 150, 160)
+    overflow = {"row M": 0, "elsewhere": 0}
+    report = os.environ.get("TRE_CONGESTION", "")
+    if os.path.exists(report):
+        text = open(report).read()
+        for kind, amount, x0, y0, x1, y1 in re.findall(
+                r"violation type: (\w+) congestion.*?overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
+                r"\(([\d.]+), ([\d.]+)\)", text, re.S):
+            y = float(y0) * micron
+            overflow["row M" if bottom <= y < top else "elsewhere"] += int(amount)
+            image[int(float(y0) / CELL_UM):int(float(y1) / CELL_UM) + 1,
+                  int(float(x0) / CELL_UM):int(float(x1) / CELL_UM) + 1] = (230, 0, 0)
+    window_low = max(0, int((bottom / micron - 250) / CELL_UM))
+    window_high = min(rows, int((top / micron + 250) / CELL_UM))
+    image = image[window_low:window_high][::-1]
+    scale = -(-1000 // image.shape[1])
     image = numpy.repeat(numpy.repeat(image, scale, axis=0), scale, axis=1)
     write_png(os.environ["TRE_PICTURE"], numpy.ascontiguousarray(image))
-    print(f"congestion over row M: worst {usage.max():.2f} of the usable tracks, "
-          f"{int((usage > 1.0).sum())} cells of {CELL_UM} um over")
+    print(f"overflow from the router's report: {overflow['row M']} in row M, {overflow['elsewhere']} elsewhere")
     print(f"wrote {os.environ['TRE_PICTURE']}")
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", open(os.environ["TRE_ROUTE_LOG"]).read(), re.M)
+    if not totals:
+        raise RuntimeError(f"no congestion table in {os.environ['TRE_ROUTE_LOG']}")
+    if int(totals[-1]):
+        print(f"FAIL global route leaves {totals[-1]} overflow")
+        return 1
+    print("PASS global route without overflow")
     return 0
 
 

@@ -36,4 +36,17 @@ foreach corner [dict keys $register_times] {
         puts [format "  %-45s %s: arrival %.3f ns, lead %.3f ns" $pin $corner [expr {1e9 * $time}] [expr {1e9 * ($mean - $time)}]]
     }
 }
+# SEQUENCER LEAVES
+# Leaves that clock the sequencer keep room for more flops, so their fanout is listed.
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_seq.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set net [[$inst findITerm CLK] getNet]
+    dict set leaves [$net getName] [llength [$net getITerms]]
+}
+dict for {net pins} $leaves {
+    puts [format "sequencer leaf %-40s %d sinks" $net [expr {$pins - 1}]]
+}
+
 report_clock_skew -setup

@@ -1,4 +1,6 @@
-# Macro grid of three rows and three columns, in microns and on the site and row grid.
+# Macro grid of three rows and three columns, in microns and on the site and row grid. The checkpoint memory sits
+# in the middle of row M, or with TRE_CHECKPOINT = band_b under ring 3 facing band B, which leaves row M one
+# opening between ring 3 and ring 4.
 proc tre_slots {} {
     set block [ord::get_db_block]
     set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -24,14 +26,26 @@ proc tre_slots {} {
     set north [expr {floor(($top - $height) / $row_height + 1e-6) * $row_height}]
     set middle [expr {round(($bottom + $top - $height) / 2 / $row_height) * $row_height}]
     set south $bottom
-    set checkpoint_y [expr {floor(($middle + $height - $checkpoint_height) / $row_height + 1e-6) * $row_height}]
+    set halo 12.0
+    if {$::env(TRE_CHECKPOINT) eq "band_b"} {
+        set checkpoint [list [lindex $columns 0] \
+            [expr {floor(($middle - 2 * $halo - $checkpoint_height) / $row_height) * $row_height}] down]
+        set openings [list [list [expr {[lindex $columns 0] + $width}] [lindex $columns 2]]]
+    } else {
+        set checkpoint [list [lindex $columns 1] \
+            [expr {floor(($middle + $height - $checkpoint_height) / $row_height + 1e-6) * $row_height}] up]
+        set openings [list [list [expr {[lindex $columns 0] + $width}] [lindex $columns 1]] \
+                           [list [expr {[lindex $columns 1] + $width}] [lindex $columns 2]]]
+    }
 
     return [dict create \
         columns $columns rows [dict create north $north middle $middle south $south] \
-        checkpoint_y $checkpoint_y width $width height $height checkpoint_height $checkpoint_height \
+        checkpoint $checkpoint openings $openings halo $halo \
+        width $width height $height checkpoint_height $checkpoint_height \
         core [list $left $bottom $right $top] \
         gaps [list [list [expr {[lindex $columns 0] + $width}] [lindex $columns 1]] \
                    [list [expr {[lindex $columns 1] + $width}] [lindex $columns 2]]] \
         band_a [list [expr {$middle + $height}] $north] \
-        band_b [list [expr {$south + $height}] $middle]]
+        band_b [list [expr {$south + $height}] \
+            [expr {$::env(TRE_CHECKPOINT) eq "band_b" ? [lindex $checkpoint 1] - $halo : $middle}]]]
 }

@@ -1,6 +1,6 @@
 import argparse
 import bisect
-import math
+import copy
 import os
 import sys
 from multiprocessing import Pool
@@ -23,20 +23,24 @@ TURN_AT = SEGMENT_AT + SEGMENT_WORDS * MAX_SEGMENTS
 TURN_WORDS = 16
 MAX_TURNS = 24
 CAND_AT = TURN_AT + TURN_WORDS * MAX_TURNS
-CAND_WORDS = 32
-CANDIDATES = 5
+CAND_WORDS = 40
+MAX_CANDIDATES = 4
 FILLERS = 4
 
 # BENCH TIMING ASSUMPTIONS
-# The model works at sample level and the engine picks N and S from its cycle timing. The cases hold
-# every N from three samples before to one after the speed-OK rise and a window of S around an estimate
-# that assumes a start within 16 cycles and SEEK with its first row reads within 64. The bench fails
-# with a clear message when the engine picks a value outside them.
+# The model works at sample level and the engine takes its pass lengths from cycle timing. The bench holds
+# the sample stream around each start, so N is the last sample before the start. The overwrite guard
+# depends on the samples committed during the backward pass, so the cases hold every backward length
+# that a start latency in START_LATENCY allows, as one candidate for each distinct lock outcome. The
+# handoff is stored for every S in END_SPAN around an estimate of the forward end. The bench fails with
+# a clear message when the engine leaves these.
 SAMPLE_RATE = 0.4
 GAPPED_RATE = 0.305
-START_LATENCY = (0, 16)
-SEEK_LATENCY = (8, 64)
-END_SPAN = (-110, 60)
+START_HOLD = 16
+START_LATENCY = (0, 24)
+SEEK_LATENCY = {8: 30, 4: 60}
+END_LEAD = {8: 8, 4: 8}
+END_SPAN = {(8, False): (-110, 60), (8, True): (-110, 60), (4, False): (-140, 100), (4, True): (-280, 80)}
 NEXT_START_MARGIN = 96
 
 DEFAULT_GAIN = 4 | (10 << 8)
@@ -50,6 +54,14 @@ PULSE_WIDTH = 0.42
 
 class CaseError(Exception):
     pass
+
+
+class Build:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.cycles_per_step = 8 // lanes
+        self.delay = model.loop_delay(lanes)
+        self.folder = f"lanes{lanes}"
 
 
 # STIMULUS
@@ -84,17 +96,13 @@ def quantize(signal):
 class Segment:
     """Samples of one stretch between core resets, numbered as the engine numbers them."""
 
-    def __init__(self, rng, length, period, spread, drift, garbage=None):
+    def __init__(self, rng, length, period, spread, drift):
         self.length = length
         tracks = []
         for track in range(model.TRACKS):
             track_period = period * (1.0 + spread * (track - 3.5) / 3.5)
             track_drift = drift * (1 if track % 2 == 0 else -1)
             signal = read_back_track(rng, length, track_period, track_drift, rng.uniform(0, 1))
-            for low, high in (garbage or {}).get(track, []):
-                low = max(low, 0)
-                high = min(high, length)
-                signal[low:high] = unlockable(rng, high - low)
             tracks.append(quantize(signal))
         self.samples = np.array(tracks)
         self.samples[:, :FILLERS] = 0
@@ -103,31 +111,27 @@ class Segment:
 
 # TIMELINE ESTIMATE
 
-def committed_range(latency_low, latency_high, rate):
-    def low(step):
-        return max(0, math.floor(rate * (step + latency_low)) - 2)
+def backward_range(build, depth, fill, rate):
+    """Shortest and longest backward pass over the start latencies and sample timing the bench allows."""
+    per_step = build.cycles_per_step
 
-    def high(step):
-        return math.ceil(SAMPLE_RATE * (step + latency_high)) + 2
+    def fewest(step):
+        return max(0, int(rate * (START_LATENCY[0] + per_step * step - START_HOLD)) - 2)
 
-    return low, high
+    def most(step):
+        return int(SAMPLE_RATE * (START_LATENCY[1] + per_step * step)) + 3
 
-
-def backward_range(depth, fill, rate):
-    fewest_committed, most_committed = committed_range(*START_LATENCY, rate)
-    longest = model.backward_step_limit(depth, fill, fewest_committed)
-    shortest = model.backward_step_limit(depth, fill, most_committed)
-    return shortest, longest
+    return (model.backward_step_limit(depth, fill, most), model.backward_step_limit(depth, fill, fewest))
 
 
-def end_estimate(newest, forward_start, backward_steps, rate):
-    """Approximate last base S where the forward sweep meets the writer."""
-    start_cycle = sum(START_LATENCY) / 2 + backward_steps + sum(SEEK_LATENCY) / 2
-    writer_at_start = newest + rate * start_cycle
-    # sweep S0 + c against writer W0 + rate c, less a row and a read lead of about 16 cycles
-    cycles = (writer_at_start - 8 - 16 * rate - forward_start) / (1 - rate)
-    last_base = int(forward_start + cycles)
-    handoff_writer = int(writer_at_start + rate * (cycles + 12))
+def end_estimate(build, newest, forward_start, backward_steps, rate):
+    """Approximate last base S where the forward sweep meets the writer, and the writer at the handoff."""
+    sweep = 1.0 / build.cycles_per_step
+    start_cycle = sum(START_LATENCY) / 2 + build.cycles_per_step * backward_steps + SEEK_LATENCY[build.lanes]
+    writer_at_start = newest + rate * (start_cycle - START_HOLD)
+    cycles = (writer_at_start - END_LEAD[build.lanes] - forward_start) / (sweep - rate)
+    last_base = int(forward_start + sweep * cycles)
+    handoff_writer = int(writer_at_start + rate * (cycles + 16))
     return last_base, handoff_writer
 
 
@@ -146,69 +150,67 @@ class TurnPlan:
         self.expect = expect
         self.results = []
 
-    def candidates(self):
-        lowest = max(self.rise_at - 3, self.start_fill - 1)
-        return list(range(lowest, lowest + CANDIDATES))
+    def newest(self):
+        return max(self.rise_at, self.start_fill) - 1
 
 
 def evaluate(job):
-    samples, newest, plan_fields = job
+    samples, newest, plan_fields, lanes = job
+    build = Build(lanes)
     speed, start_fill, depth, gain, threshold, rate = plan_fields
     kp = gain & 0xF
     ki = (gain >> 8) & 0xF
     fill = min(newest + 1, model.RING_DEPTH)
-    shortest, longest = backward_range(depth, fill, rate)
-    turn = model.Turnaround(samples, newest, fill, speed, depth, kp, ki, threshold, longest)
-    early = locked_within(turn, shortest)
-    if early != turn.locked_index:
-        raise CaseError(f"N={newest}: lock outcome depends on the overwrite guard "
-                         f"({shortest}..{longest} steps): {early} against {turn.locked_index}")
-    result = {"newest": newest, "turn": turn, "backward": (shortest, longest)}
-    if not turn.any_locked:
-        result["span"] = (0, 0)
-        return strip(result)
-    estimate, handoff_writer = end_estimate(newest, turn.forward_start, longest, rate)
-    low = estimate + END_SPAN[0]
-    high = estimate + END_SPAN[1]
-    if high + 2 >= samples.shape[1]:
-        raise CaseError(f"N={newest}: segment too short for a forward end near {estimate}")
-    turn.run_forward(high, range(low, high + 1))
-    result["span"] = (low, high)
-    result["handoff_writer"] = handoff_writer
-    return strip(result)
-
-
-def strip(result):
-    turn = result["turn"]
-    turn.samples = None
-    return result
-
-
-def locked_within(turn, steps):
-    indices = []
-    for track in range(model.TRACKS):
-        deepest = None
-        for index, (_, _, _, locked) in turn.snapshots[track].items():
-            step = turn.newest - 2 - (turn.base0 - model.CKPT_INTERVAL * index)
-            if locked and step < steps:
-                deepest = index if deepest is None else max(deepest, index)
-        indices.append(deepest)
-    return indices
+    shortest, longest = backward_range(build, depth, fill, rate)
+    full = model.Turnaround(samples, newest, fill, speed, depth, kp, ki, threshold, longest, build.delay)
+    full.samples = None
+    variants = []
+    seen = set()
+    for steps in range(longest, shortest - 1, -1):
+        turn = copy.copy(full)
+        turn.locked_index = list(full.locked_index)
+        turn.limit(steps)
+        key = tuple(turn.locked_index)
+        if key in seen:
+            continue
+        seen.add(key)
+        variants.append(turn)
+    results = []
+    for turn in variants:
+        turn.samples = samples
+        result = {"newest": newest, "turn": turn, "backward": (shortest, longest)}
+        if not turn.any_locked:
+            result["span"] = (0, 0)
+        else:
+            estimate, handoff_writer = end_estimate(build, newest, turn.forward_start, (shortest + longest) // 2,
+                                                    rate)
+            span = END_SPAN[lanes, rate != SAMPLE_RATE]
+            low = estimate + span[0]
+            high = estimate + span[1]
+            if high + 2 >= samples.shape[1]:
+                raise CaseError(f"N={newest}: segment too short for a forward end near {estimate}")
+            turn.run_forward(high, range(low, high + 1))
+            result["span"] = (low, high)
+            result["handoff_writer"] = handoff_writer
+        turn.samples = None
+        results.append(result)
+    return results
 
 
 # RUNS
 
 class Run:
-    def __init__(self, name, seed, slot_seed=0):
+    def __init__(self, name, build, seed, slot_seed=0):
         self.name = name
+        self.build = build
         self.rng = np.random.default_rng(seed)
         self.slot_seed = slot_seed
         self.sample_rate = GAPPED_RATE if slot_seed else SAMPLE_RATE
         self.segments = []
         self.turns = []
 
-    def segment(self, length, period, spread=0.004, drift=0.003, garbage=None):
-        self.segments.append(Segment(self.rng, length, period, spread, drift, garbage))
+    def segment(self, length, period, spread=0.004, drift=0.003):
+        self.segments.append(Segment(self.rng, length, period, spread, drift))
         return len(self.segments) - 1
 
     def turn(self, segment, rise_at, **options):
@@ -222,27 +224,22 @@ class Run:
     def next_rise(self, plan, margin=NEXT_START_MARGIN):
         """Sample count for the next speed-OK rise, safely after the handoff of plan."""
         writers = [result["handoff_writer"] for result in plan.results if "handoff_writer" in result]
-        latest = max(writers) if writers else max(plan.candidates()) + plan.depth
+        if writers:
+            latest = max(writers)
+        else:
+            latest = plan.newest() + int(plan.depth * self.build.cycles_per_step * SAMPLE_RATE) + 64
         return latest + margin
 
-    def solve(self, pool, indices=None):
-        jobs = []
-        where = []
-        for index, plan in enumerate(self.turns):
-            if indices is not None and index not in indices:
-                continue
-            samples = self.segments[plan.segment].samples
-            fields = (plan.speed, plan.start_fill, plan.depth, plan.gain, plan.threshold, self.sample_rate)
-            for newest in plan.candidates():
-                jobs.append((samples, newest, fields))
-                where.append(index)
-            plan.results = []
-        for index, result in zip(where, pool.map(evaluate, jobs)):
-            self.turns[index].results.append(result)
-        for index, plan in enumerate(self.turns):
-            if plan.expect and (indices is None or index in indices):
-                for result in plan.results:
-                    plan.expect(result["turn"], f"{self.name} turnaround {index} N={result['newest']}")
+    def solve(self, index):
+        plan = self.turns[index]
+        samples = self.segments[plan.segment].samples
+        fields = (plan.speed, plan.start_fill, plan.depth, plan.gain, plan.threshold, self.sample_rate)
+        plan.results = evaluate((samples, plan.newest(), fields, self.build.lanes))
+        if len(plan.results) > MAX_CANDIDATES:
+            raise CaseError(f"{self.name} turnaround {index}: {len(plan.results)} backward outcomes")
+        if plan.expect:
+            for result in plan.results:
+                plan.expect(result["turn"], f"{self.name} turnaround {index} N={result['newest']}")
 
 
 # EXPECTATIONS
@@ -266,6 +263,23 @@ def expect_none(turn, where):
         raise CaseError(f"{where}: a track locked: {turn.locked_index}")
 
 
+def expect_distinct_pairs(inner):
+    """The two tracks that share a lane at LANES = 4 restore different checkpoint words."""
+    def check(turn, where):
+        inner(turn, where)
+        for track in range(0, model.TRACKS, 2):
+            if turn.locked_index[track] is None or turn.locked_index[track + 1] is None:
+                continue
+            words = []
+            for member in (track, track + 1):
+                index = turn.locked_index[member]
+                remainder, period, _, _ = turn.snapshots[member][index]
+                words.append((remainder, period))
+            if words[0][0] == words[1][0] or words[0][1] == words[1][1]:
+                raise CaseError(f"{where}: tracks {track} and {track + 1} restore {words[0]} and {words[1]}")
+    return check
+
+
 # WRITERS
 
 def write_hex(path, values, digits):
@@ -277,7 +291,7 @@ def write_hex(path, values, digits):
 
 
 def write_run(run):
-    folder = os.path.join(CASES, run.name)
+    folder = os.path.join(CASES, run.name, run.build.folder)
     os.makedirs(folder, exist_ok=True)
 
     file_samples = []
@@ -291,13 +305,15 @@ def write_run(run):
             file_samples.append(word)
     write_hex(os.path.join(folder, "samples.hex"), file_samples, 16)
 
-    plan = [0] * (CAND_AT + CAND_WORDS * CANDIDATES * MAX_TURNS)
+    plan = [0] * (CAND_AT + CAND_WORDS * MAX_CANDIDATES * MAX_TURNS)
     plan[0] = len(run.turns)
-    plan[1] = CANDIDATES
+    plan[1] = MAX_CANDIDATES
     plan[2] = len(run.segments)
     plan[3] = model.TRACKS
     plan[4] = FILLERS
     plan[5] = run.slot_seed
+    plan[6] = run.build.lanes
+    plan[7] = START_HOLD
     for index, segment in enumerate(run.segments):
         plan[SEGMENT_AT + SEGMENT_WORDS * index] = segment_bases[index]
         plan[SEGMENT_AT + SEGMENT_WORDS * index + 1] = segment.length
@@ -307,11 +323,11 @@ def write_run(run):
     for index, turn_plan in enumerate(run.turns):
         at = TURN_AT + TURN_WORDS * index
         plan[at:at + 9] = [turn_plan.segment, turn_plan.rise_at, turn_plan.speed, turn_plan.start_fill,
-                           turn_plan.depth, turn_plan.gain, turn_plan.threshold,
-                           turn_plan.candidates()[0], len(turn_plan.results)]
+                           turn_plan.depth, turn_plan.gain, turn_plan.threshold, turn_plan.newest(),
+                           len(turn_plan.results)]
         for slot, result in enumerate(turn_plan.results):
             turn = result["turn"]
-            block = CAND_AT + CAND_WORDS * (index * CANDIDATES + slot)
+            block = CAND_AT + CAND_WORDS * (index * MAX_CANDIDATES + slot)
             low, high = result["span"]
             plan[block + 0] = result["newest"]
             plan[block + 1] = turn.locked_mask()
@@ -321,6 +337,10 @@ def write_run(run):
             plan[block + 5] = len(handoff) // model.TRACKS
             plan[block + 6] = turn.deepest if turn.any_locked else 0xFFFF
             plan[block + 7] = turn.base0
+            plan[block + 32] = result["backward"][0]
+            plan[block + 33] = result["backward"][1]
+            last = turn.last_boundary()
+            plan[block + 34] = 0xFFFF if last is None else last
             if not turn.any_locked:
                 continue
             for track in range(model.TRACKS):
@@ -355,18 +375,13 @@ def write_run(run):
 # RUN DEFINITIONS
 
 def align(rise):
-    """Moves a speed-OK rise so that every candidate N has the same first boundary B0."""
-    offset = (rise - 5) % model.CKPT_INTERVAL
-    if offset > 100:
-        rise += model.CKPT_INTERVAL - offset
+    """Moves a speed-OK rise so that N - 2 sits well inside its checkpoint interval."""
+    offset = (rise - 3) % model.CKPT_INTERVAL
+    if offset < 8:
+        rise += 8 - offset
+    if offset > 112:
+        rise += model.CKPT_INTERVAL + 8 - offset
     return rise
-
-
-def first_boundary_of(rise):
-    bases = {model.first_boundary(newest) for newest in range(rise - 3, rise + 2)}
-    if len(bases) != 1:
-        raise CaseError(f"rise {rise}: candidates span two first boundaries")
-    return bases.pop()
 
 
 def garble(run, segment, tracks, low, high):
@@ -375,108 +390,136 @@ def garble(run, segment, tracks, low, high):
         samples[track, low:high] = quantize(unlockable(run.rng, high - low))
 
 
-def add_turn(run, pool, segment, rise, aligned=True, **options):
-    plan = run.turn(segment, align(rise) if aligned else rise, **options)
-    run.solve(pool, [len(run.turns) - 1])
-    return plan
+def add_turn(run, segment, rise, aligned=True, unique=True, **options):
+    """Plans a turnaround. A rise whose backward length could end on either side of a boundary is moved
+    later until the lock outcome no longer depends on cycle timing."""
+    rise = align(rise) if aligned else rise
+    for _ in range(8):
+        plan = run.turn(segment, rise, **options)
+        run.solve(len(run.turns) - 1)
+        if len(plan.results) == 1 or not unique:
+            return plan
+        run.turns.pop()
+        rise = align(rise + 24)
+    raise CaseError(f"{run.name}: no rise near {rise} gives one backward outcome")
 
 
-def build_workload(pool):
-    run = Run("workload", 11)
-    segment = run.segment(18200, 1.046)
-    plan = add_turn(run, pool, segment, 4360, expect=expect_all_locked_at_deepest)
-    for _ in range(2):
-        plan = add_turn(run, pool, segment, run.next_rise(plan), expect=expect_all_locked_at_deepest)
+def short_depth(build, eight, four):
+    return eight if build.lanes == 8 else four
+
+
+def build_workload(build):
+    turns = 3 if build.lanes == 8 else 2
+    length = 18200 if build.lanes == 8 else 40400
+    run = Run("workload", build, 11)
+    segment = run.segment(length, 1.046)
+    plan = add_turn(run, segment, 4360, expect=expect_all_locked_at_deepest)
+    for _ in range(turns - 1):
+        plan = add_turn(run, segment, run.next_rise(plan), expect=expect_all_locked_at_deepest)
     return run
 
 
-def build_idle(pool):
-    run = Run("idle", 12)
-    segment = run.segment(4200, 1.012)
-    add_turn(run, pool, segment, 760, speed=0x7C00, depth=512, expect=expect_all_locked_at_deepest)
-    return run
-
-
-def build_regs(pool):
-    run = Run("regs", 13)
-    segment = run.segment(3400, 1.062)
-    add_turn(run, pool, segment, 1560, depth=384, expect=expect_all_locked_at_deepest)
-    return run
-
-
-def build_reset_core(pool):
-    run = Run("reset_core", 14)
-    first = run.segment(3400, 1.052)
-    add_turn(run, pool, first, 1500, depth=1024, expect=expect_all_locked_at_deepest)
-    second = run.segment(2800, 1.038)
-    add_turn(run, pool, second, 1300, depth=1024, expect=expect_all_locked_at_deepest)
-    third = run.segment(2200, 1.071)
-    add_turn(run, pool, third, 900, depth=512, expect=expect_all_locked_at_deepest)
-    return run
-
-
-def build_reset_port(pool):
-    run = Run("reset_port", 15)
-    segment = run.segment(8200, 1.027)
-    plan = add_turn(run, pool, segment, 1500, depth=1024, expect=expect_all_locked_at_deepest)
-    add_turn(run, pool, segment, run.next_rise(plan) + 3600, depth=512, expect=expect_all_locked_at_deepest)
-    return run
-
-
-def build_dr1_end(pool):
-    run = Run("dr1_end", 16, slot_seed=0x5A17)
-    segment = run.segment(14000, 1.057)
-    plan = add_turn(run, pool, segment, 700, depth=384)
-    for index in range(1, 16):
-        rise = run.next_rise(plan, 64) + int(run.rng.integers(0, 64))
-        plan = add_turn(run, pool, segment, rise, depth=384)
-    return run
-
-
-def build_dr5_same(pool):
-    run = Run("dr5_same", 17)
-    segment = run.segment(12000, 1.043)
-    rise = align(4520)
-    deep = first_boundary_of(rise) - 4 * model.CKPT_INTERVAL
-    garble(run, segment, range(model.TRACKS), 0, deep - 2)
-    plan = add_turn(run, pool, segment, rise, expect=expect_indices([4] * model.TRACKS))
-    rise = align(run.next_rise(plan) + 800)
-    shallow = first_boundary_of(rise) - model.CKPT_INTERVAL
-    garble(run, segment, range(model.TRACKS), rise - 700, shallow - 2)
-    add_turn(run, pool, segment, rise, depth=640, expect=expect_indices([1] * model.TRACKS))
-    return run
-
-
-def build_dr7_start(pool):
-    run = Run("dr7_start", 18)
-    power_on = run.segment(2400, 1.049)
-    add_turn(run, pool, power_on, DEFAULT_START_FILL, aligned=False, depth=384,
+def build_idle(build):
+    run = Run("idle", build, 12)
+    segment = run.segment(short_depth(build, 4200, 5400), 1.012)
+    add_turn(run, segment, 760, speed=0x7C00, depth=short_depth(build, 512, 384),
              expect=expect_all_locked_at_deepest)
-    below = run.segment(1700, 1.049)
-    add_turn(run, pool, below, 699, start_fill=700, depth=384, expect=expect_all_locked_at_deepest)
-    at = run.segment(4700, 1.049)
-    add_turn(run, pool, at, 700, start_fill=700, depth=384, expect=expect_all_locked_at_deepest)
-    preloaded = run.segment(5200, 1.049)
-    plan = add_turn(run, pool, preloaded, 1000, expect=expect_all_locked_at_deepest)
+    return run
+
+
+def build_regs(build):
+    run = Run("regs", build, 13)
+    segment = run.segment(short_depth(build, 5000, 7600), 1.062)
+    plan = add_turn(run, segment, 1560, depth=384, expect=expect_all_locked_at_deepest)
+    # Settings written during the first turnaround. High gains, a seed 4% short and a threshold that always
+    # locks drive r and T into all four clamps, in both passes.
+    add_turn(run, segment, run.next_rise(plan) + 240, speed=int(1.062 * 0.96 * 0x8000), depth=320,
+             gain=2 | (3 << 8), threshold=0xFFFF, expect=expect_all_locked_at_deepest)
+    return run
+
+
+def build_reset_core(build):
+    run = Run("reset_core", build, 14)
+    first = run.segment(short_depth(build, 3400, 4900), 1.052)
+    add_turn(run, first, 1500, depth=short_depth(build, 1024, 384), expect=expect_all_locked_at_deepest)
+    second = run.segment(short_depth(build, 2800, 4600), 1.038)
+    add_turn(run, second, 1300, depth=short_depth(build, 1024, 384), expect=expect_all_locked_at_deepest)
+    third = run.segment(short_depth(build, 2200, 3200), 1.071)
+    add_turn(run, third, 900, depth=short_depth(build, 512, 256), expect=expect_all_locked_at_deepest)
+    return run
+
+
+def build_reset_port(build):
+    run = Run("reset_port", build, 15)
+    segment = run.segment(short_depth(build, 8200, 10600), 1.027)
+    plan = add_turn(run, segment, 1500, depth=short_depth(build, 1024, 384),
+                    expect=expect_all_locked_at_deepest)
+    add_turn(run, segment, run.next_rise(plan) + 3600, depth=short_depth(build, 512, 256),
+             expect=expect_all_locked_at_deepest)
+    return run
+
+
+def build_dr1_end(build):
+    turns = 16 if build.lanes == 8 else 8
+    run = Run("dr1_end", build, 16, slot_seed=0x5A17)
+    segment = run.segment(14000 if build.lanes == 8 else 9000, 1.057)
+    plan = add_turn(run, segment, 700, depth=short_depth(build, 384, 256))
+    for _ in range(1, turns):
+        rise = run.next_rise(plan, 64) + int(run.rng.integers(0, 64))
+        plan = add_turn(run, segment, rise, depth=short_depth(build, 384, 256))
+    return run
+
+
+def build_dr5_same(build):
+    run = Run("dr5_same", build, 17)
+    segment = run.segment(short_depth(build, 12000, 14200), 1.043)
+    rise = align(4520)
+    deep = model.first_boundary(rise - 1) - 4 * model.CKPT_INTERVAL
+    garble(run, segment, range(model.TRACKS), 0, deep - 2)
+    plan = add_turn(run, segment, rise, aligned=False, depth=short_depth(build, 2816, 768),
+                    expect=expect_distinct_pairs(expect_indices([4] * model.TRACKS)))
+    rise = align(run.next_rise(plan) + 800)
+    shallow = model.first_boundary(rise - 1) - model.CKPT_INTERVAL
+    garble(run, segment, range(model.TRACKS), rise - 700, shallow - 2)
+    garble(run, segment, [7], rise - 700, rise + 40)
+    add_turn(run, segment, rise, aligned=False, depth=short_depth(build, 640, 384),
+             expect=expect_distinct_pairs(expect_indices([1] * 7 + [None])))
+    return run
+
+
+def build_dr7_start(build):
+    run = Run("dr7_start", build, 18)
+    power_on = run.segment(short_depth(build, 2400, 4400), 1.049)
+    add_turn(run, power_on, DEFAULT_START_FILL, aligned=False, depth=384,
+             expect=expect_all_locked_at_deepest)
+    below = run.segment(short_depth(build, 1700, 3900), 1.049)
+    add_turn(run, below, 699, aligned=False, start_fill=700, depth=384,
+             expect=expect_all_locked_at_deepest)
+    at = run.segment(short_depth(build, 4700, 4700), 1.049)
+    add_turn(run, at, 700, aligned=False, start_fill=700, depth=384, expect=expect_all_locked_at_deepest)
+    preloaded = run.segment(short_depth(build, 5200, 11000), 1.049)
+    plan = add_turn(run, preloaded, 1000, aligned=False, expect=expect_all_locked_at_deepest)
     rise = align(run.next_rise(plan) + 700)
     garble(run, preloaded, range(model.TRACKS), rise - 600, rise + 40)
-    add_turn(run, pool, preloaded, rise, depth=512, expect=expect_none)
+    add_turn(run, preloaded, rise, aligned=False, depth=short_depth(build, 512, 256), expect=expect_none)
     return run
 
 
-def build_wrap(pool):
-    run = Run("wrap", 19)
-    segment = run.segment(13600, 1.036, drift=0.008)
+def build_wrap(build):
+    run = Run("wrap", build, 19)
+    segment = run.segment(13600 if build.lanes == 8 else 24000, 1.036, drift=0.008)
     rise = align(5440)
-    base0 = first_boundary_of(rise)
+    base0 = model.first_boundary(rise - 1)
     if (base0 // model.CKPT_INTERVAL) % 32 != 10:
         raise CaseError(f"wrap: B0 {base0} is not in checkpoint 10")
     even = [track for track in range(model.TRACKS) if track % 2 == 0]
     odd = [track for track in range(model.TRACKS) if track % 2 == 1]
-    garble(run, segment, even, 2000, base0 - 8 * model.CKPT_INTERVAL - 2)
-    garble(run, segment, odd, 2000, base0 - 13 * model.CKPT_INTERVAL - 2)
-    plan = add_turn(run, pool, segment, rise, expect=expect_indices([8, 13] * 4))
-    plan = add_turn(run, pool, segment, run.next_rise(plan), expect=expect_all_locked_at_deepest)
+    garble(run, segment, even, 1000, base0 - 8 * model.CKPT_INTERVAL - 2)
+    garble(run, segment, odd, 1000, base0 - 13 * model.CKPT_INTERVAL - 2)
+    plan = add_turn(run, segment, rise, aligned=False,
+                    expect=expect_distinct_pairs(expect_indices([8, 13] * 4)))
+    if build.lanes == 8:
+        plan = add_turn(run, segment, run.next_rise(plan), expect=expect_all_locked_at_deepest)
     for result in plan.results:
         low, _ = result["span"]
         if low - result["turn"].forward_start <= model.RING_DEPTH:
@@ -498,34 +541,43 @@ BUILDERS = {
 
 
 def report(run):
-    print(f"{run.name}:")
+    lines = [f"{run.name} (LANES = {run.build.lanes}):"]
     for index, plan in enumerate(run.turns):
-        for result in plan.results[:1]:
+        for result in plan.results:
             turn = result["turn"]
             sums = [0]
             for track in range(model.TRACKS):
                 deepest = turn.locked_index[track] or 0
                 sums += [turn.lock_sums[track][j] for j in range(1, deepest + 1)]
-            print(f"  turnaround {index}: N {result['newest']} B0 {turn.base0} steps {result['backward']} "
-                  f"locked {turn.locked_index} S0 {turn.forward_start} span {result['span']} "
-                  f"worst locked sum {max(sums)}")
+            lines.append(f"  turnaround {index}: N {result['newest']} B0 {turn.base0} steps {result['backward']} "
+                         f"last boundary {turn.last_boundary()} locked {turn.locked_index} "
+                         f"S0 {turn.forward_start} span {result['span']} worst locked sum {max(sums)}")
+    return lines
+
+
+def generate(job):
+    lanes, name = job
+    try:
+        run = BUILDERS[name](Build(lanes))
+    except CaseError as error:
+        return False, [f"gen_cases: {name} at LANES = {lanes}: {error}"]
+    samples, symbols, entries = write_run(run)
+    return True, report(run) + [f"  {samples} samples, {symbols} replay symbols, {entries} handoff entries"]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(BUILDERS))
+    parser.add_argument("--lanes", type=int, nargs="+", default=[4, 8])
     parser.add_argument("--jobs", type=int, default=8)
     arguments = parser.parse_args()
+    jobs = [(lanes, name) for lanes in arguments.lanes for name in arguments.runs]
+    failed = False
     with Pool(arguments.jobs) as pool:
-        for name in arguments.runs:
-            try:
-                run = BUILDERS[name](pool)
-            except CaseError as error:
-                print(f"gen_cases: {name}: {error}", file=sys.stderr)
-                sys.exit(1)
-            samples, symbols, entries = write_run(run)
-            report(run)
-            print(f"  {samples} samples, {symbols} replay symbols, {entries} handoff entries")
+        for passed, lines in pool.imap(generate, jobs):
+            print("\n".join(lines), file=sys.stdout if passed else sys.stderr)
+            failed = failed or not passed
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ TRACKS = 8
 RING_DEPTH = 4096
 GUARD = 128
 CKPT_INTERVAL = 128
-LOOP_DELAY = 5
+LOOP_DELAYS = {8: 5, 4: 3}
 PERIOD_MIN = 0x8000
 PERIOD_MAX = 0xFFFF
 ONE = 0x8000
@@ -52,10 +52,15 @@ def interpolate(window, remainder):
 
 # TRACK LOOP
 
+def loop_delay(lanes):
+    return LOOP_DELAYS[lanes]
+
+
 class TrackLoop:
-    def __init__(self, kp, ki):
+    def __init__(self, kp, ki, delay):
         self.kp = kp
         self.ki = ki
+        self.delay = delay
         self.start(PERIOD_MIN, 0)
 
     def start(self, period, remainder):
@@ -63,13 +68,13 @@ class TrackLoop:
         self.remainder = remainder
         self.previous_symbol = 0
         self.previous_decision = 1
-        self.in_flight = [0] * LOOP_DELAY
+        self.in_flight = [0] * self.delay
 
     def restore(self, saved_remainder, saved_period):
         self.start(saved_period, max(saved_period - saved_remainder, 0))
 
     def copy(self):
-        other = TrackLoop(self.kp, self.ki)
+        other = TrackLoop(self.kp, self.ki, self.delay)
         other.period = self.period
         other.remainder = self.remainder
         other.previous_symbol = self.previous_symbol
@@ -130,8 +135,9 @@ def backward_step_limit(depth, fill, committed_since_start):
 class Turnaround:
     """Sample-level result of one turnaround on the sample array samples[track][t]."""
 
-    def __init__(self, samples, newest, fill, speed, depth, kp, ki, threshold, backward_steps):
+    def __init__(self, samples, newest, fill, speed, depth, kp, ki, threshold, backward_steps, delay):
         self.samples = samples
+        self.delay = delay
         self.newest = newest
         self.fill = fill
         self.seed_period = max(speed, PERIOD_MIN)
@@ -159,7 +165,7 @@ class Turnaround:
         self.backward_symbols = [[] for _ in range(TRACKS)]
         self.lock_sums = [dict() for _ in range(TRACKS)]
         for track in range(TRACKS):
-            loop = TrackLoop(self.kp, self.ki)
+            loop = TrackLoop(self.kp, self.ki, self.delay)
             loop.start(self.seed_period, 0)
             error_sum = 0
             for step in range(self.backward_steps):
@@ -177,6 +183,23 @@ class Turnaround:
                 error_sum = min(error_sum + abs(arrived), 0xFFFF)
                 if symbol is not None:
                     self.backward_symbols[track].append((base, symbol))
+
+    def boundary_step(self, index):
+        return self.newest - 2 - (self.base0 - CKPT_INTERVAL * index)
+
+    def limit(self, steps):
+        """Cuts the backward pass to its first steps, as a shorter pass would have recorded it."""
+        self.backward_steps = steps
+        for track in range(TRACKS):
+            self.locked_index[track] = None
+            for index, (_, _, _, locked) in self.snapshots[track].items():
+                if locked and self.boundary_step(index) < steps:
+                    self.locked_index[track] = max(index, self.locked_index[track] or 0)
+        self.choose_start()
+
+    def last_boundary(self):
+        reached = [index for index in self.snapshots[0] if self.boundary_step(index) < self.backward_steps]
+        return max(reached) if reached else None
 
     def choose_start(self):
         indices = [index for index in self.locked_index if index is not None]
@@ -208,7 +231,7 @@ class Turnaround:
             if restore_at is None:
                 continue
             remainder, period, _, _ = self.snapshots[track][self.locked_index[track]]
-            loop = TrackLoop(self.kp, self.ki)
+            loop = TrackLoop(self.kp, self.ki, self.delay)
             loop.restore(remainder, period)
             for base in range(restore_at, last_base + 1):
                 symbol, _ = loop.step(self.window(track, base, 1))

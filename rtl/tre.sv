@@ -1,6 +1,6 @@
 // Turnaround reacquisition engine for eight tracks.
 module tre #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -44,12 +44,52 @@ module tre_lane
   output logic [TRACKS-1:0]     hnd_locked
 );
 
+  // SEQUENCER CONTROLS
+  // Every lane registers the sequencer controls on its own clock, so that the control nets that cross a band end in
+  // the lane's own registers and the step decode below. The lane therefore works one cycle behind the sequencer.
+  logic       local_pass_init;
+  logic       local_forward_init;
+  logic       local_backward;
+  logic       local_shift;
+  logic       local_step;
+  logic       local_track;
+  logic       next_track;
+  logic [3:0] local_tap_sel;
+  logic       local_boundary;
+  logic [4:0] local_boundary_j;
+
+  assign next_track = (TRACKS > 1) ? track : 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_pass_init <= 1'b0;
+      local_forward_init <= 1'b0;
+      local_backward <= 1'b0;
+      local_shift <= 1'b0;
+      local_step <= 1'b0;
+      local_track <= 1'b0;
+      local_tap_sel <= '0;
+      local_boundary <= 1'b0;
+      local_boundary_j <= '0;
+    end else begin
+      local_pass_init <= pass_init;
+      local_forward_init <= forward_init;
+      local_backward <= backward;
+      local_shift <= shift;
+      local_step <= step;
+      local_track <= next_track;
+      local_tap_sel <= tap_sel;
+      local_boundary <= boundary;
+      local_boundary_j <= boundary_j;
+    end
+  end
+
   // CONTEXT
   logic current;
   logic flush;
 
-  assign current = (TRACKS > 1) ? track : 1'b0;
-  assign flush = pass_init | forward_init;
+  assign current = local_track;
+  assign flush = local_pass_init | local_forward_init;
 
   // TRACK STATE
   logic [15:0] remainder [TRACKS];
@@ -79,36 +119,101 @@ module tre_lane
   end
 
   // WINDOWS
+  // The four taps of the shifting track are one register, which the products read directly. With two tracks each
+  // track keeps its three newest samples apart, so that no track select stands in front of the products. The
+  // windows take the track of the last shift from a register of their own, which splits the load of the track
+  // select between the windows and the track state.
+  logic shift_track;
   logic [63:0] track_row;
   logic [7:0] sample_in;
-  logic [3:0][7:0] window [TRACKS];
+  logic [3:0][7:0] tap;
 
-  assign track_row = row_buffer[tap_sel[3]][64*current +: 64];
-  assign sample_in = track_row[8*tap_sel[2:0] +: 8];
+  assign track_row = row_buffer[local_tap_sel[3]][64*shift_track +: 64];
+  assign sample_in = track_row[8*local_tap_sel[2:0] +: 8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int tk = 0; tk < TRACKS; tk++) begin
-        window[tk] <= '0;
+  if (TRACKS > 1) begin : gen_track_windows
+    logic [2:0][7:0] newest [TRACKS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_track <= 1'b0;
+      end else if (shift) begin
+        shift_track <= next_track;
       end
-    end else begin
-      for (int tk = 0; tk < TRACKS; tk++) begin
-        if (shift && current == 1'(tk)) begin
-          window[tk] <= {sample_in, window[tk][3:1]};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int tk = 0; tk < TRACKS; tk++) begin
+          newest[tk] <= '0;
         end
+      end else begin
+        for (int tk = 0; tk < TRACKS; tk++) begin
+          if (local_shift && shift_track == 1'(tk)) begin
+            newest[tk] <= {sample_in, newest[tk][2:1]};
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap <= '0;
+      end else if (local_shift) begin
+        tap <= {sample_in, newest[shift_track]};
+      end
+    end
+  end else begin : gen_single_window
+    assign shift_track = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap <= '0;
+      end else if (local_shift) begin
+        tap <= {sample_in, tap[3:1]};
       end
     end
   end
 
   // STEP DECODE
+  // The step is decoded one cycle ahead from the sequencer's controls and the next state of the restored flags, so
+  // that the first stage starts from registers. The recorded checkpoint is read as it stands, because it changes
+  // only at a backward boundary step and no forward step follows one in the next cycle.
+  logic [TRACKS-1:0] restored_next;
+  logic decode_hit;
+  logic decode_active;
+  logic [TRACKS-1:0] decode_advance;
   logic restore_hit;
   logic step_active;
+  logic [TRACKS-1:0] track_advance;
+
+  always_comb begin
+    for (int tk = 0; tk < TRACKS; tk++) begin
+      restored_next[tk] = !flush && (restored[tk] || (restore_hit && current == 1'(tk)));
+      decode_advance[tk] = step && (backward || restored_next[tk]) && next_track == 1'(tk);
+    end
+  end
+
+  assign decode_hit = step && boundary && !backward && ecp_valid[next_track] && !restored_next[next_track]
+                      && boundary_j == recorded_j[next_track];
+  assign decode_active = step && (backward || restored_next[next_track] || decode_hit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_hit <= 1'b0;
+      step_active <= 1'b0;
+      track_advance <= '0;
+    end else begin
+      restore_hit <= decode_hit;
+      step_active <= decode_active;
+      track_advance <= decode_advance;
+    end
+  end
+
+  // STAGE 1: COEFFICIENTS
   logic [5:0] remainder_high;
   logic [3:0][9:0] weight_now;
 
-  assign restore_hit = step && boundary && !backward && ecp_valid[current] && !restored[current]
-                       && boundary_j == recorded_j[current];
-  assign step_active = step && (backward || restored[current] || restore_hit);
   assign remainder_high = restore_hit ? restore_remainder[current][15:10] : remainder[current][15:10];
 
   tre_lane_coef u_coef (
@@ -116,7 +221,6 @@ module tre_lane
     .weight (weight_now)
   );
 
-  // STAGE 1: COEFFICIENTS
   logic s1_valid;
   logic s1_symbol;
   logic s1_replay;
@@ -133,7 +237,7 @@ module tre_lane
     end else begin
       s1_valid <= step_active;
       s1_symbol <= !remainder_high[5];
-      s1_replay <= !backward;
+      s1_replay <= !local_backward;
       s1_track <= current;
       s1_weight <= weight_now;
     end
@@ -146,13 +250,14 @@ module tre_lane
   logic s2_track;
   logic s3_valid;
   logic s3_symbol;
+  logic s3_replay;
   logic s3_track;
   logic [7:0] symbol;
 
   tre_lane_interp u_interp (
     .clk    (clk),
     .rst_n  (rst_n),
-    .tap    (window[s1_track]),
+    .tap    (tap),
     .weight (s1_weight),
     .symbol (symbol)
   );
@@ -165,6 +270,7 @@ module tre_lane
       s2_track <= 1'b0;
       s3_valid <= 1'b0;
       s3_symbol <= 1'b0;
+      s3_replay <= 1'b0;
       s3_track <= 1'b0;
     end else begin
       s2_valid <= s1_valid && !flush;
@@ -173,22 +279,29 @@ module tre_lane
       s2_track <= s1_track;
       s3_valid <= s2_valid && !flush;
       s3_symbol <= s2_symbol;
+      s3_replay <= s2_valid && s2_symbol && s2_replay;
       s3_track <= s2_track;
     end
   end
 
   // REPLAY OUTPUT
+  // The replay symbol is copied into a register of its own, so that the output registers at the east edge pull on
+  // the copy and not on the symbol register, whose other loads are in the lane.
+  logic [7:0] replay_symbol;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpl_valid <= '0;
+      replay_symbol <= '0;
     end else begin
       for (int tk = 0; tk < TRACKS; tk++) begin
-        rpl_valid[tk] <= s2_valid && s2_symbol && s2_replay && s2_track == 1'(tk);
+        rpl_valid[tk] <= s3_replay && s3_track == 1'(tk);
       end
+      replay_symbol <= symbol;
     end
   end
 
-  assign rpl_sample = {TRACKS{symbol}};
+  assign rpl_sample = {TRACKS{replay_symbol}};
 
   // STAGE 4: TIMING ERROR
   logic signed [9:0] symbol_term;
@@ -292,24 +405,31 @@ module tre_lane
   end
 
   // STAGE 6: PHASE AND PERIOD UPDATE
-  // Every candidate for the next r is computed from registers alone. The step controls arrive late from the
-  // sequencer, so they only select among the candidates at the end of the cycle.
-  function automatic logic [15:0] advanced(input logic [15:0] remainder_old, input logic [15:0] period_old,
-                                           input logic signed [19:0] correction, input logic step_taken);
-    logic signed [21:0] sum;
-    sum = 22'(signed'({1'b0, remainder_old})) + 22'(correction);
-    if (step_taken) begin
-      sum = sum - 22'sd32768;
-      if (remainder_old < 16'h8000) begin
-        sum = sum + 22'(signed'({1'b0, period_old}));
-      end
-    end
-    if (sum < 22'sd0) begin
+  // The step is folded into the operands of one adder. A step from r at or above 1.0 clears the top bit of r, a step
+  // from r below 1.0 adds T - 1.0, and the correction joins both in a carry-save row ahead of the adder.
+  function automatic logic [15:0] clamped(input logic [21:0] sum);
+    if (sum[21]) begin
       return '0;
-    end else if (sum > 22'sd65535) begin
+    end else if (sum[20:16] != '0) begin
       return 16'hFFFF;
     end
-    return 16'(sum);
+    return sum[15:0];
+  endfunction
+
+  function automatic logic [15:0] advanced(input logic [15:0] remainder_old, input logic [15:0] period_old,
+                                           input logic signed [19:0] correction, input logic step_taken);
+    logic [21:0] phase_operand;
+    logic [21:0] advance_operand;
+    logic [21:0] correction_operand;
+    logic [21:0] sum_bits;
+    logic [21:0] carry_bits;
+    phase_operand = {6'd0, remainder_old[15] && !step_taken, remainder_old[14:0]};
+    advance_operand = (step_taken && !remainder_old[15]) ? 22'(signed'({!period_old[15], period_old[14:0]})) : '0;
+    correction_operand = 22'(correction);
+    sum_bits = phase_operand ^ advance_operand ^ correction_operand;
+    carry_bits = {(phase_operand[20:0] & advance_operand[20:0]) | (phase_operand[20:0] & correction_operand[20:0])
+                  | (advance_operand[20:0] & correction_operand[20:0]), 1'b0};
+    return clamped(sum_bits + carry_bits);
   endfunction
 
   function automatic logic [15:0] corrected_period(input logic [15:0] period_old, input logic signed [19:0] correction);
@@ -323,29 +443,18 @@ module tre_lane
     return 16'(sum);
   endfunction
 
-  logic [TRACKS-1:0] track_step;
   logic [15:0] remainder_next [TRACKS];
   logic [15:0] period_next [TRACKS];
 
-  always_comb begin
-    for (int tk = 0; tk < TRACKS; tk++) begin
-      logic [15:0] remainder_stepped;
-      logic [15:0] remainder_held;
-      logic [15:0] remainder_restored;
+  for (genvar tk = 0; tk < TRACKS; tk++) begin : gen_update
+    logic restoring;
+    logic [15:0] remainder_restored;
 
-      remainder_stepped = advanced(remainder[tk], period[tk], proportional[tk], 1'b1);
-      remainder_held = advanced(remainder[tk], period[tk], proportional[tk], 1'b0);
-      remainder_restored = advanced(restore_remainder[tk], restore_period[tk], 20'sd0, 1'b1);
-
-      track_step[tk] = step_active && current == 1'(tk);
-      if (restore_hit && current == 1'(tk)) begin
-        remainder_next[tk] = remainder_restored;
-        period_next[tk] = restore_period[tk];
-      end else begin
-        remainder_next[tk] = track_step[tk] ? remainder_stepped : remainder_held;
-        period_next[tk] = corrected_period(period[tk], integral[tk]);
-      end
-    end
+    assign restoring = restore_hit && current == 1'(tk);
+    assign remainder_restored = advanced(restore_remainder[tk], restore_period[tk], 20'sd0, 1'b1);
+    assign remainder_next[tk] = restoring ? remainder_restored
+                                          : advanced(remainder[tk], period[tk], proportional[tk], track_advance[tk]);
+    assign period_next[tk] = restoring ? restore_period[tk] : corrected_period(period[tk], integral[tk]);
   end
 
   // Without a step or a correction the candidates equal the registers, so r and T load every cycle.
@@ -357,7 +466,7 @@ module tre_lane
       end
     end else begin
       for (int tk = 0; tk < TRACKS; tk++) begin
-        if (pass_init) begin
+        if (local_pass_init) begin
           remainder[tk] <= '0;
           period[tk] <= seed_period;
         end else begin
@@ -378,7 +487,7 @@ module tre_lane
 
   always_comb begin
     for (int tk = 0; tk < TRACKS; tk++) begin
-      lock_now[tk] = boundary_j != 5'd0 && error_sum[tk] < lock_threshold;
+      lock_now[tk] = local_boundary_j != 5'd0 && error_sum[tk] < lock_threshold;
     end
   end
 
@@ -395,12 +504,12 @@ module tre_lane
       ecp_valid <= '0;
     end else begin
       for (int tk = 0; tk < TRACKS; tk++) begin
-        if (pass_init) begin
+        if (local_pass_init) begin
           error_sum[tk] <= '0;
           ecp_valid[tk] <= 1'b0;
           recorded_j[tk] <= '0;
-        end else if (step && backward && current == 1'(tk)) begin
-          if (boundary) begin
+        end else if (local_step && local_backward && current == 1'(tk)) begin
+          if (local_boundary) begin
             snap_remainder[tk] <= remainder[tk];
             snap_period[tk] <= period[tk];
             snap_sum[tk] <= error_sum[tk];
@@ -408,7 +517,7 @@ module tre_lane
             error_sum[tk] <= 16'(magnitude[tk]);
             if (lock_now[tk]) begin
               ecp_valid[tk] <= 1'b1;
-              recorded_j[tk] <= boundary_j;
+              recorded_j[tk] <= local_boundary_j;
             end
           end else begin
             error_sum[tk] <= error_sum[tk] + 16'(magnitude[tk]);
@@ -441,11 +550,7 @@ module tre_lane
           restore_remainder[tk] <= (restore_period[tk] > restore_remainder[tk])
                                    ? restore_period[tk] - restore_remainder[tk] : 16'd0;
         end
-        if (flush) begin
-          restored[tk] <= 1'b0;
-        end else if (track_step[tk] && restore_hit) begin
-          restored[tk] <= 1'b1;
-        end
+        restored[tk] <= restored_next[tk];
       end
     end
   end

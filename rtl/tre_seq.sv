@@ -67,7 +67,8 @@ module tre_seq
 
   // A row read is issued READ_AHEAD positions, about 8 + ROW_LATENCY cycles, before the row's first sample enters the
   // window. The row then lands after the last use of the older row that it replaces in the lane's two-row buffer, and
-  // the handoff stays within 24 samples of the writer. Reading further ahead would break both.
+  // the handoff stays within 24 samples of the writer. Reading further ahead would break both. With one track a lane,
+  // the lanes work one cycle behind their controls, so the row is written at the edge that ends that last use.
   localparam int READ_AHEAD = (8 + ROW_LATENCY) / TRACKS;
 
   // SEEK schedule, in cycles from the first SEEK cycle. The lanes' recorded checkpoints are final 8 cycles after the
@@ -156,7 +157,8 @@ module tre_seq
   logic [15:0] end_pos;
 
   logic        engine_tick;
-  logic [15:0] committed_now;
+  logic        row_complete_before;
+  logic        row_complete_after;
   logic        row_start;
   logic        row_complete;
   logic        sweep_now;
@@ -182,18 +184,21 @@ module tre_seq
   assign engine_tick = (state == ST_BACKWARD || state == ST_FORWARD) && tick;
 
   // The count includes the word that the ring writes at the coming edge, so that it is the count in the cycle in
-  // which the row read is presented.
-  assign committed_now = committed + 16'(commit);
+  // which the row read is presented. That word arrives late from the ring, so it only picks one of two compares
+  // made from registers.
+  assign row_complete_before = signed'(committed - read_pos - 16'd8) >= 16'sd0;
+  assign row_complete_after = signed'(committed - read_pos - 16'd7) >= 16'sd0;
 
   assign row_start = backward ? read_pos[2:0] == 3'd7 : read_pos[2:0] == 3'd0;
-  assign row_complete = signed'(committed_now - read_pos - 16'd8) >= 16'sd0;
+  assign row_complete = commit ? row_complete_after : row_complete_before;
 
   assign sweep_now = engine_tick && sweep_on && sweep_wait == 5'd0;
   assign priming = primes != 2'd3;
 
   assign depth_ok = step_index < depth_limit;
   assign fill_ok = 13'(step_index) + 13'(STEP_MARGIN) <= fill_start;
-  assign front_ok = front_count + 13'(commit) <= 13'(RING_DEPTH - STEP_MARGIN);
+  assign front_ok = commit ? 13'(front_count + 13'd1) <= 13'(RING_DEPTH - STEP_MARGIN)
+                           : front_count <= 13'(RING_DEPTH - STEP_MARGIN);
   assign limits_ok = depth_ok && fill_ok && front_ok;
 
   assign step_base = backward ? sweep_pos[11:0] + 12'd2 : sweep_pos[11:0] - 12'd2;

@@ -14,8 +14,13 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 001 first placement    placement    -3.128    -1006.2    --         --        --     808,976
 002 placed timing      placement    -0.662    -20.5      --         --        --     811,133
 003 row-M congestion   global route -1.719    -425.9     -0.455     2,969     --     about 952,000
-004 memory clock       global route (see record 004)
+004 memory clock       global route -2.692    -211.6     -0.441     162       --     about 947,000
+005 lead near 1.1 ns   global route -3.639    -188.6     -0.796     1,037     --     about 934,000
 =====================  ===========  ========  =========  =========  ========  =====  ===========
+
+Timing at global route is unrepaired and includes the router's detours around the row-M overflow. After the clock
+tree, runs 004 and 005 had a func WNS of -0.336 and -0.006 ns with hold met at both corners; their records give
+the figures of every stage.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 

@@ -20,7 +20,7 @@ RING_SLOTS = {
     3: ("middle", "up"), 4: ("middle", "down"),
     5: ("south", "up"), 6: ("south", "up"), 7: ("south", "up"),
 }
-CHECKPOINT_SLOT = ("middle", "up")
+CHECKPOINT_SLOTS = {"middle": ("middle", "up"), "band_b": ("band_b", "down")}
 
 PIN_SIDES = [
     (re.compile(r"^smp_"), "west"),
@@ -160,7 +160,7 @@ def macro_slot(name):
     if ring:
         return RING_SLOTS.get(int(ring.group(1)))
     if re.match(r"^u_ckpt\.u_sram\.u_macro$", name):
-        return CHECKPOINT_SLOT
+        return CHECKPOINT_SLOTS[os.environ["TRE_CHECKPOINT"]]
     return None
 
 

@@ -68,12 +68,23 @@ module tre_tb;
     end
   end
 
-  // The register clock is offset by 3.7 ns so that its edges drift across every clk phase.
+  // The register clock is offset by 3.7 ns so that its edges drift across every clk phase. A realignment
+  // stretches one low phase so that the next rising edge comes 3 ns after a clk edge, which fixes the
+  // cycle in which the core performs an access for the tests that need it.
+  bit realign_reg_clk = 1'b0;
+
   initial begin
     #3.7;
     forever begin
       #25.0;
       reg_clk = ~reg_clk;
+      if (!reg_clk && realign_reg_clk) begin
+        #25.0;
+        @(posedge clk);
+        #3.0;
+        reg_clk = 1'b1;
+        realign_reg_clk = 1'b0;
+      end
     end
   end
 
@@ -107,10 +118,10 @@ module tre_tb;
     $display("%s %s", stamp(), message);
   endtask
 
-  // Runs here are all under 0.6 ms of simulated time.
+  // Runs here are all under 1.2 ms of simulated time.
   initial begin
-    #2_000_000;
-    fail("watchdog: the run did not finish within 2 ms");
+    #3_000_000;
+    fail("watchdog: the run did not finish within 3 ms");
     finish_run();
   end
 
@@ -122,10 +133,13 @@ module tre_tb;
   int turns = 0;
   int candidates = 0;
   int fillers = 0;
+  int lanes = 0;
+  int cycles_per_step = 1;
+  int start_hold = 0;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", test, "/"};
+    folder = $sformatf("tests/cases/%s/lanes%0d/", test, lanes);
     for (int index = 0; index < PLAN_SIZE; index++)
       plan_mem[index] = '0;
     $readmemh({folder, "plan.hex"}, plan_mem);
@@ -135,12 +149,15 @@ module tre_tb;
     turns = int'(plan_mem[PLAN_TURNS]);
     candidates = int'(plan_mem[PLAN_CANDIDATES]);
     fillers = int'(plan_mem[PLAN_FILLERS]);
+    start_hold = int'(plan_mem[PLAN_START_HOLD]);
     if (plan_mem[PLAN_SLOT_SEED] != 0)
       lfsr = plan_mem[PLAN_SLOT_SEED][15:0];
     if (turns == 0)
       fail($sformatf("no turnarounds in %splan.hex", folder));
     if (plan_mem[PLAN_TRACKS] != 32'd8)
       fail("the cases are not written for eight tracks");
+    if (int'(plan_mem[PLAN_LANES]) != lanes)
+      fail($sformatf("%splan.hex is written for LANES = %0d", folder, plan_mem[PLAN_LANES]));
   endtask
 
   function automatic int turn_word(input int turn, input int field);
@@ -183,13 +200,18 @@ module tre_tb;
   int slot_second = 2;
   int gap_frames = 0;
   int stall_offset = -1;
+  longint hold_until = 0;
   bit exhausted = 1'b0;
+
+  int words_total = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
     count_before_edge = smp_count;
     if (smp_valid && drive_counted)
       smp_count = smp_count + 1;
+    if (smp_valid)
+      words_total = words_total + 1;
   end
 
   always @(negedge clk) begin
@@ -213,7 +235,7 @@ module tre_tb;
       endcase
     end
     open = (frame_slot == slot_first || frame_slot == slot_second) && !sent_last && gap_frames == 0
-           && !(stall_offset >= 0 && smp_count % 8 == stall_offset);
+           && !(stall_offset >= 0 && smp_count % 8 == stall_offset) && upcoming > hold_until;
 
     smp_valid = 1'b0;
     drive_counted = 1'b0;
@@ -255,6 +277,10 @@ module tre_tb;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  task automatic hold_stream(input int count);
+    hold_until = cycle + longint'(count);
   endtask
 
   // REGISTER PORT
@@ -322,15 +348,38 @@ module tre_tb;
       fail("reg_ack stays high after reg_req fell");
   endtask
 
+  // One process drives the handshake for every plain access. Verilator inlines each task at each call, so
+  // an access that only hands its request over keeps the bench small.
+  bit access_write = 1'b0;
+  logic [7:0] access_address = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_result = '0;
+  int access_posted = 0;
+  int access_served = 0;
+
+  initial begin
+    bit timed_out;
+    forever begin
+      wait (access_posted != access_served);
+      port_request(access_write, access_address, access_data);
+      port_wait_ack(access_result, timed_out);
+      if (timed_out)
+        fail($sformatf("no acknowledge for %s of address 0x%02h", access_write ? "a write" : "a read",
+                       access_address));
+      port_release();
+      access_served++;
+    end
+  end
+
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-    bit timed_out;
     port_take();
-    port_request(write, address, data);
-    port_wait_ack(read_data, timed_out);
-    if (timed_out)
-      fail($sformatf("no acknowledge for %s of address 0x%02h", write ? "a write" : "a read", address));
-    port_release();
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_posted++;
+    wait (access_served == access_posted);
+    read_data = access_result;
     port_give();
   endtask
 
@@ -419,8 +468,20 @@ module tre_tb;
   int result_rate_count = 0;
   longint result_catchup = 0;
 
+  // A bare turnaround has no model candidates. Nothing can lock in it, so it must hand off zeros.
+  bit bare_turn = 1'b0;
+
+  task automatic begin_bare_turn();
+    bare_turn = 1'b1;
+    turn_failed = 1'b0;
+    for (int track = 0; track < 8; track++)
+      seen[track] = 0;
+    turn_active = 1'b1;
+  endtask
+
   task automatic begin_turn(input int index);
     turn = index;
+    bare_turn = 1'b0;
     turn_failed = 1'b0;
     newest_read = -1;
     for (int candidate = 0; candidate < MAX_CANDIDATES; candidate++) begin
@@ -503,6 +564,10 @@ module tre_tb;
       fail($sformatf("track %0d presents a replay symbol outside a turnaround", track));
       return;
     end
+    if (bare_turn) begin
+      fail($sformatf("track %0d presents a replay symbol in a turnaround where nothing can lock", track));
+      return;
+    end
     if (seen[track] == 0)
       first_cycle[track] = cycle;
     last_cycle[track] = cycle;
@@ -550,6 +615,18 @@ module tre_tb;
       fail($sformatf("hnd_valid is 0x%02h, not all eight bits", strobe));
     if (rpl_valid !== 8'h00)
       fail($sformatf("rpl_valid 0x%02h in the handoff cycle", rpl_valid));
+    if (bare_turn) begin
+      if (hnd_locked !== 8'h00 || hnd_lag !== 6'd0 || hnd_phase !== '0 || hnd_freq !== '0)
+        fail($sformatf("no track can lock but hnd_locked 0x%02h, lag %0d, phase 0x%032h, freq 0x%032h", hnd_locked,
+                       hnd_lag, hnd_phase, hnd_freq));
+      result_cycle = cycle;
+      result_locked = hnd_locked;
+      turnarounds_done++;
+      turn_active = 1'b0;
+      bare_turn = 1'b0;
+      ->handoff_event;
+      return;
+    end
     writer = count_before_edge;
     lag = int'(hnd_lag);
     last_base = writer - lag - 1;
@@ -628,7 +705,60 @@ module tre_tb;
     ->handoff_event;
   endtask
 
+  // OUTPUT HOLD RULES
+  // Outside their strobes rpl_data and the handoff fields keep their last values, and a core reset clears them.
+  // The rule is judged from the second reset of power-on, because a simulation that starts from random flop
+  // values makes no reset edge at the gated output registers in the first one.
+  bit outputs_known = 1'b0;
+  int reset_edges = 0;
+  logic [63:0] symbols_held = '0;
+  logic [7:0] locked_held = '0;
+  logic [5:0] lag_held = '0;
+  logic [127:0] phase_held = '0;
+  logic [127:0] freq_held = '0;
+
+  task automatic check_held_outputs();
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2 && (rpl_valid !== '0 || rpl_data !== '0 || hnd_valid !== '0
+                                           || hnd_locked !== '0 || hnd_lag !== '0 || hnd_phase !== '0
+                                           || hnd_freq !== '0))
+        fail($sformatf("outputs not cleared in core reset: rpl_valid 0x%02h rpl_data 0x%016h hnd_valid 0x%02h locked 0x%02h lag %0d",
+                       rpl_valid, rpl_data, hnd_valid, hnd_locked, hnd_lag));
+      symbols_held = '0;
+      locked_held = '0;
+      lag_held = '0;
+      phase_held = '0;
+      freq_held = '0;
+      return;
+    end
+    reset_edges = 0;
+    for (int track = 0; track < 8; track++) begin
+      if (rpl_valid[track])
+        symbols_held[8 * track +: 8] = rpl_data[8 * track +: 8];
+      else if (rpl_data[8 * track +: 8] !== symbols_held[8 * track +: 8])
+        fail($sformatf("rpl_data of track %0d changed to 0x%02h while rpl_valid is low, held 0x%02h", track,
+                       rpl_data[8 * track +: 8], symbols_held[8 * track +: 8]));
+    end
+    if (hnd_valid !== 8'h00) begin
+      locked_held = hnd_locked;
+      lag_held = hnd_lag;
+      phase_held = hnd_phase;
+      freq_held = hnd_freq;
+    end else if (hnd_locked !== locked_held || hnd_lag !== lag_held || hnd_phase !== phase_held
+                 || hnd_freq !== freq_held) begin
+      fail($sformatf("handoff fields changed outside the handoff: locked 0x%02h lag %0d phase 0x%032h freq 0x%032h",
+                     hnd_locked, hnd_lag, hnd_phase, hnd_freq));
+      locked_held = hnd_locked;
+      lag_held = hnd_lag;
+      phase_held = hnd_phase;
+      freq_held = hnd_freq;
+    end
+  endtask
+
   always @(negedge clk) begin
+    if (judging && outputs_known)
+      check_held_outputs();
     if (judging) begin
       for (int track = 0; track < 8; track++)
         if (rpl_valid[track])
@@ -638,7 +768,7 @@ module tre_tb;
         all_lanes_cycle = cycle;
         all_lanes_ns = $realtime;
       end
-      if (hnd_valid !== 8'h00)
+      if (hnd_valid !== 8'h00 && rst_n)
         handoff(hnd_valid);
     end
   end
@@ -737,20 +867,33 @@ module tre_tb;
       fail($sformatf("STATUS.TURNAROUNDS is %0d after %0d handoffs", value[31:16], count));
   endtask
 
+  // The stream pauses from the sample that completes the start condition until well after the start, so
+  // that N is that sample for any start latency up to the pause.
   task automatic start_turn(input int index, input bit keep_speed_ok);
     int rise;
+    int trigger;
     logic [31:0] value;
     rise = turn_word(index, TURN_RISE);
+    trigger = rise > turn_word(index, TURN_START_FILL) ? rise : turn_word(index, TURN_START_FILL);
     if (smp_count >= rise && !srv_speed_ok)
       fail($sformatf("turnaround %0d: %0d samples already taken, its speed-OK rise was planned at %0d",
                      index, smp_count, rise));
     if (srv_speed_ok) begin
-      wait_count(rise - 8);
+      wait_count(trigger - 8);
       begin_turn(index);
-      wait_count(rise);
-    end else begin
+      wait_count(trigger);
+      hold_stream(start_hold);
+    end else if (rise < trigger) begin
       wait_count(rise);
       @(negedge clk);
+      begin_turn(index);
+      srv_speed_ok = 1'b1;
+      wait_count(trigger);
+      hold_stream(start_hold);
+    end else begin
+      wait_count(rise);
+      hold_stream(start_hold);
+      wait_cycles(4);
       begin_turn(index);
       srv_speed_ok = 1'b1;
     end
@@ -769,7 +912,7 @@ module tre_tb;
   task automatic finish_turn(input int index);
     int waited;
     waited = 0;
-    while (turn_active && waited < 80000) begin
+    while (turn_active && waited < 120000) begin
       @(negedge clk);
       waited++;
     end
@@ -836,7 +979,10 @@ module tre_tb;
   endtask
 
   // POWER-ON
+  // The bench learns LANES from ID and loads the cases of that build. A second core reset follows, so that
+  // every later check starts from a reset that the outputs have seen.
   task automatic power_on(input int segment, input bit hold);
+    logic [31:0] value;
     forget_registers();
     #137.1;
     reg_rst_n = 1'b1;
@@ -844,7 +990,19 @@ module tre_tb;
     @(negedge clk);
     #1.0;
     rst_n = 1'b1;
-    after_core_reset(segment, hold);
+    reg_read(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+    if (value[31:8] !== ID_CODE)
+      fail($sformatf("ID reads 0x%08h", value));
+    if (lanes != 4 && lanes != 8) begin
+      fail($sformatf("ID reports %0d lanes, the cases exist for 4 and 8", lanes));
+      finish_run();
+    end
+    cycles_per_step = 8 / lanes;
+    note($sformatf("ID 0x%08h: LANES = %0d", value, lanes));
+    load_case();
+    outputs_known = 1'b1;
+    pulse_core_reset(segment, 120.0, hold);
   endtask
 
   initial begin
@@ -875,11 +1033,14 @@ module tre_tb;
     end
     quiet_traffic();
     wait_cycles(200);
+    // A lane serves 8 / LANES tracks, so its rate is the sum of theirs. The loop latency follows from the
+    // bit-exact match. The model applies the error of a step 5 or 3 steps later, steps of one track are
+    // 8 / LANES cycles apart, and the cycle of the step itself counts.
     if (errors == 0) begin
-      rate = result_rate_sum / real'(result_rate_count);
+      rate = result_rate_sum / real'(result_rate_count) * real'(cycles_per_step);
       $display("FIGURE lane_samples_per_kcycle %0.1f", rate);
       $display("FIGURE catchup_cycles %0d", catchup_sum / turns);
-      $display("FIGURE loop_latency_cycles 6");
+      $display("FIGURE loop_latency_cycles %0d", lanes == 8 ? 6 : 7);
       $display("FIGURE load_start_ns %0.1f", load_start);
       $display("FIGURE load_end_ns %0.1f", load_end);
     end
@@ -909,8 +1070,8 @@ module tre_tb;
     reg_read(ADDR_ID, value);
     if (value[31:8] !== ID_CODE)
       fail($sformatf("ID reads 0x%08h", value));
-    if (value[7:0] != 8'd8)
-      fail($sformatf("ID reports %0d lanes: the cases are generated for LANES = 8", value[7:0]));
+    if (int'(value[7:0]) != lanes)
+      fail($sformatf("ID reports %0d lanes after reading %0d at power-on", value[7:0], lanes));
     check_reset_values("reset value");
     reg_expect(ADDR_STATUS, 32'h0000_0010, "reset value");
     reg_expect(ADDR_SCRATCH, 32'd0, "reset value");
@@ -968,7 +1129,7 @@ module tre_tb;
 
     // read-only registers ignore writes
     reg_write(ADDR_ID, 32'hFFFF_FFFF);
-    reg_expect(ADDR_ID, {ID_CODE, 8'd8}, "ID after a write");
+    reg_expect(ADDR_ID, {ID_CODE, 8'(lanes)}, "ID after a write");
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 32'h0000_0010, "STATUS after a write");
     reg_write(ADDR_LAST_RESULT, 32'hFFFF_FFFF);
@@ -1014,12 +1175,9 @@ module tre_tb;
 
     // a checked turnaround, with register writes during it that apply to the next one only
     start_turn(0, 1'b0);
-    reg_write(ADDR_DEPTH, 32'd2000);
-    reg_write(ADDR_LOOP_GAIN, 32'h0000_0305);
-    reg_write(ADDR_LOCK_THRESHOLD, 32'h0000_0100);
-    programmed[ADDR_DEPTH] = 32'd2000;
-    programmed[ADDR_LOOP_GAIN] = 32'h0000_0305;
-    programmed[ADDR_LOCK_THRESHOLD] = 32'h0000_0100;
+    set_register(ADDR_DEPTH, turn_word(1, TURN_DEPTH));
+    set_register(ADDR_LOOP_GAIN, turn_word(1, TURN_GAIN));
+    set_register(ADDR_LOCK_THRESHOLD, turn_word(1, TURN_THRESHOLD));
     begin
       bit forward_seen;
       forward_seen = 1'b0;
@@ -1038,12 +1196,110 @@ module tre_tb;
     reg_expect(ADDR_STATUS, 32'h0001_0010, "STATUS after one turnaround");
     begin
       int taken_before;
+      bit matched;
       taken_before = smp_count;
       reg_read(ADDR_FILL, value);
-      if (int'(value[12:0]) > smp_count || int'(value[12:0]) < taken_before - 2
-          || value[27:16] !== 12'(value[12:0]))
+      matched = 1'b0;
+      for (int count = taken_before - 2; count <= smp_count; count++)
+        if (int'(value[12:0]) == (count < 4096 ? count : 4096) && int'(value[27:16]) == count % 4096)
+          matched = 1'b1;
+      if (!matched)
         fail($sformatf("FILL reads 0x%08h with %0d to %0d samples taken", value, taken_before, smp_count));
     end
+
+    // turnaround with the settings written during the last one
+    srv_speed = 16'(turn_word(1, TURN_SPEED));
+    start_turn(1, 1'b0);
+    finish_turn(1);
+    wait_cycles(200);
+
+    start_meets_access();
+  endtask
+
+  // WRITE MEETS START
+  // Each trial starts a turnaround a chosen number of cycles after a register request, with the register
+  // clock realigned first so that the core performs the access in the same cycle relative to the request
+  // every time. Nothing can lock, so a trial lasts about DEPTH steps. Reads of STATUS find the smallest
+  // offset at which the access is not after the start. The read there falls in the start cycle and still
+  // sees IDLE and ARMED. A DEPTH write one cycle after, in and one cycle before the start must give the
+  // old, the old and the new depth.
+  localparam int MEET_OFFSETS = 24;
+  localparam int MEET_DEPTH_OLD = 128;
+  localparam int MEET_DEPTH_NEW = 256;
+
+  task automatic meet_trial(input int offset, input bit write, output logic [31:0] read_data,
+                            output bit new_depth);
+    bit timed_out;
+    longint rise_cycle;
+    int waited;
+    wait_cycles(8);
+    port_take();
+    realign_reg_clk = 1'b1;
+    wait (!realign_reg_clk);
+    port_request(write, write ? ADDR_DEPTH : ADDR_STATUS, 32'(MEET_DEPTH_NEW));
+    begin_bare_turn();
+    repeat (offset) @(negedge clk);
+    srv_speed_ok = 1'b1;
+    rise_cycle = cycle;
+    port_wait_ack(read_data, timed_out);
+    if (timed_out)
+      fail($sformatf("no acknowledge in the start trial at offset %0d", offset));
+    port_release();
+    port_give();
+    waited = 0;
+    while (turn_active && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (turn_active) begin
+      fail($sformatf("no handoff in the start trial at offset %0d", offset));
+      abandon_turn();
+    end
+    new_depth = (result_cycle - rise_cycle) > longint'(cycles_per_step * (MEET_DEPTH_OLD + MEET_DEPTH_NEW) / 2 + 24);
+    srv_speed_ok = 1'b0;
+    if (write)
+      reg_write(ADDR_DEPTH, 32'(MEET_DEPTH_OLD));
+  endtask
+
+  task automatic start_meets_access();
+    logic [31:0] value;
+    bit new_depth;
+    bit early;
+    int meet;
+    stream = STREAM_JUNK;
+    set_register(ADDR_LOCK_THRESHOLD, 32'd0);
+    set_register(ADDR_DEPTH, 32'(MEET_DEPTH_OLD));
+    meet = -1;
+    for (int offset = 0; offset < MEET_OFFSETS && (meet < 0 || offset <= meet + 2); offset++) begin
+      meet_trial(offset, 1'b0, value, new_depth);
+      early = value[4] == 1'b1 && value[2:0] == 3'd0;
+      if (!early && !(value[4] == 1'b0 && value[2:0] == 3'd1))
+        fail($sformatf("STATUS 0x%08h read at the start, offset %0d", value, offset));
+      if (early && meet < 0)
+        meet = offset;
+      if (!early && meet >= 0)
+        fail($sformatf("STATUS read at offset %0d is after the start, at offset %0d before it", offset, meet));
+      if (new_depth)
+        fail($sformatf("the start trial at offset %0d ran with DEPTH %0d", offset, MEET_DEPTH_NEW));
+    end
+    if (meet < 1) begin
+      fail($sformatf("no offset up to %0d puts a register access in the start cycle", MEET_OFFSETS));
+      return;
+    end
+    note($sformatf("a register access meets the start at offset %0d", meet));
+    for (int offset = meet - 1; offset <= meet + 1; offset++) begin
+      string place;
+      meet_trial(offset, 1'b1, value, new_depth);
+      place = "one cycle before";
+      if (offset == meet)
+        place = "in";
+      if (offset < meet)
+        place = "one cycle after";
+      if (new_depth != (offset > meet))
+        fail($sformatf("a DEPTH write %s the start cycle: the turnaround ran with DEPTH %0d", place,
+                       new_depth ? MEET_DEPTH_NEW : MEET_DEPTH_OLD));
+    end
+    programmed[ADDR_DEPTH] = 32'(MEET_DEPTH_OLD);
   endtask
 
   task automatic run_reset_core();
@@ -1071,6 +1327,8 @@ module tre_tb;
     // reset after an acknowledge with reg_req still high
     for (int delay = 0; delay < 6; delay++)
       core_reset_with_request_held(delay);
+
+    core_reset_pending_read();
 
     pulse_core_reset(2, 60.0, 1'b0);
     run_turn(2);
@@ -1122,6 +1380,43 @@ module tre_tb;
       fail($sformatf("SCRATCH 0x%08h after a write of 0x%08h cut by a core reset", value, data));
   endtask
 
+  // A read of FILL requested during a core reset. The port takes it only after its two-flop synchronizer has
+  // seen the core leave reset, and the core performs it after its own request synchronizer. The read must
+  // therefore count every word accepted up to two clk cycles before the second reg_clk edge after the
+  // release, less one that the core's reset synchronizer may still refuse. Words go out on alternate edges
+  // from the release on.
+  task automatic core_reset_pending_read();
+    logic [31:0] value;
+    bit timed_out;
+    int words_before;
+    int bound;
+    port_take();
+    @(posedge reg_clk);
+    core_reset_assert();
+    #120.0;
+    port_request(1'b0, ADDR_FILL, 32'd0);
+    repeat (4) @(posedge reg_clk);
+    #1.0;
+    rst_n = 1'b1;
+    words_before = words_total;
+    stream = STREAM_OFF;
+    smp_count = 0;
+    burst_gap = 1'b0;
+    burst = 64;
+    @(posedge reg_clk);
+    #(50.0 - 2.0 * clk_period);
+    bound = words_total - words_before - 1;
+    port_wait_ack(value, timed_out);
+    if (timed_out)
+      fail("no acknowledge for a FILL read requested during a core reset");
+    port_release();
+    port_give();
+    if (int'(value[12:0]) < bound)
+      fail($sformatf("a FILL read requested during a core reset returned %0d: it was performed before the port saw the core leave reset, when at least %0d words were taken",
+                     value[12:0], bound));
+    resync_samples(-1, 1'b0);
+  endtask
+
   task automatic core_reset_with_request_held(input int delay);
     logic [31:0] value;
     bit timed_out;
@@ -1149,7 +1444,7 @@ module tre_tb;
       fail($sformatf("core reset with reg_req held (delay %0d) gave another acknowledge", delay));
     port_give();
     resync_samples(-1, 1'b0);
-    reg_expect(ADDR_ID, {ID_CODE, 8'd8}, "first read after a core reset with reg_req held");
+    reg_expect(ADDR_ID, {ID_CODE, 8'(lanes)}, "first read after a core reset with reg_req held");
     reg_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after a core reset with reg_req held: the write was repeated");
   endtask
 
@@ -1318,7 +1613,6 @@ module tre_tb;
       finish_run();
     end
     forget_registers();
-    load_case();
     case (test)
       "workload": run_workload();
       "idle": run_idle();

@@ -6,6 +6,8 @@ localparam int PLAN_SEGMENTS = 2;
 localparam int PLAN_TRACKS = 3;
 localparam int PLAN_FILLERS = 4;
 localparam int PLAN_SLOT_SEED = 5;
+localparam int PLAN_LANES = 6;
+localparam int PLAN_START_HOLD = 7;
 
 localparam int SEGMENT_AT = 16;
 localparam int SEGMENT_WORDS = 2;
@@ -25,8 +27,8 @@ localparam int TURN_FIRST_N = 7;
 localparam int TURN_CANDIDATES = 8;
 
 localparam int CAND_AT = TURN_AT + TURN_WORDS * MAX_TURNS;
-localparam int CAND_WORDS = 32;
-localparam int MAX_CANDIDATES = 5;
+localparam int CAND_WORDS = 40;
+localparam int MAX_CANDIDATES = 4;
 localparam int CAND_N = 0;
 localparam int CAND_LOCKED = 1;
 localparam int CAND_START = 2;
@@ -38,9 +40,12 @@ localparam int CAND_BASE0 = 7;
 localparam int CAND_REPLAY = 8;
 localparam int CAND_REPLAY_COUNT = 16;
 localparam int CAND_RESTORE = 24;
+localparam int CAND_SHORTEST = 32;
+localparam int CAND_LONGEST = 33;
+localparam int CAND_LAST_BOUNDARY = 34;
 
 localparam int PLAN_SIZE = CAND_AT + CAND_WORDS * MAX_CANDIDATES * MAX_TURNS;
-localparam int SAMPLE_SIZE = 32768;
+localparam int SAMPLE_SIZE = 65536;
 localparam int REPLAY_SIZE = 1048576;
 localparam int HANDOFF_SIZE = 262144;
 

@@ -1,4 +1,3 @@
-# A placed database spoiled in five ways that the floorplan check must report.
 read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
 set block [ord::get_db_block]
 

@@ -1,4 +1,3 @@
-# A placed database spoiled in two ways that the placement checks must report.
 read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
 set block [ord::get_db_block]
 
