@@ -55,7 +55,15 @@ proc first_stage {flop} {
 
 proc location {flop} {
     set box [$flop getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $::micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]
+    return [list $x $y]
+}
+
+# Flops sorted along one axis, 0 for x and 1 for y.
+proc sorted_along {flops axis} {
+    set keyed [lmap flop $flops { list $flop [lindex [location $flop] $axis] }]
+    return [lmap item [lsort -real -index 1 $keyed] { lindex $item 0 }]
 }
 
 # Rows 40 um high, walked east and west in turn.
@@ -125,12 +133,10 @@ foreach flop $flops {
 }
 
 # Eight regions, four across each half of the core.
-set by_height [lmap item [lsort -real -index 1 [lmap flop $core_flops { list $flop [lindex [location $flop] 1] }]] { lindex $item 0 }]
-lassign [split_even $by_height 2] south_half north_half
+lassign [split_even [sorted_along $core_flops 1] 2] south_half north_half
 set regions {}
 foreach half [list $north_half $south_half] {
-    set by_width [lmap item [lsort -real -index 1 [lmap flop $half { list $flop [lindex [location $flop] 0] }]] { lindex $item 0 }]
-    lappend regions {*}[split_even $by_width 4]
+    lappend regions {*}[split_even [sorted_along $half 0] 4]
 }
 
 set chain 0

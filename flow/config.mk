@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 TRE_FLOW := $(TRE_ROOT)/flow
 LANES ?= 4
-TRE_RTL_FILES ?= $(addprefix $(TRE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRE_ROOT)/design.json"))["files"]))'))
+TRE_RTL_FILES ?= $(addprefix $(TRE_ROOT)/,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("$(TRE_ROOT)/design.json"))["files"]))'))
 
 TRE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach macro,$(TRE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

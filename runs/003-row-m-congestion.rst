@@ -6,9 +6,10 @@ memory inputs, see run 004) and routed it globally with five congestion iteratio
 runs out of tracks. The stock setting of 30 iterations ran for over 40 minutes without clearing the overflow and
 was stopped.
 
-Commands (the probe is ``global_route -allow_congestion -congestion_iterations 5`` on ``4_cts.odb``)::
+Commands (``grt-report`` routes ``4_cts.odb`` with ``-allow_congestion``; this run used five iterations, the
+target now ten)::
 
-    make grt
+    make cts
     make grt-report
 
 Tool lines::

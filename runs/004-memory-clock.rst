@@ -13,7 +13,7 @@ Commands::
 
     make cts
     make clock-report
-    make grt
+    make grt                # stopped, see below
     make grt-report
 
 Tool lines::

@@ -54,5 +54,5 @@ Decision
 
 The full lead is the better trade: it removes the hold cells that crowd the openings, and the memory-input
 setup that it costs comes from one register (``read_pending``, merged across the bands by synthesis) that the RTL
-can duplicate per memory. The next run goes back to a lead target of 1.6 ns, and row M needs one of the changes of
-run 003 before the flow can route.
+can duplicate per memory. The flow now keeps the smallest lead between 1.2 and 1.8 ns, and row M needs one of the
+changes of run 003 before the flow can route (run 006 takes the floorplan one).

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run below was made with the flow in ``flow/`` on the IHP SG13G2 kit, LANES = 8 unless noted. Timing is the
+Each run below was made with the flow in ``flow/`` on the IHP SG13G2 kit, LANES = 8 up to run 006 and LANES = 4,
+the build, from run 007 on. Timing is the
 func mode at the slow corner (hold at the fast corner), with 5% derates and 250 ps setup uncertainty; before the
 clock tree it is read with ideal clocks. Overflow is the global router's total, area the standard-cell area
 without fill. A dash marks a figure the run did not reach. The records beside this file hold the tool's lines,
@@ -16,6 +17,8 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 003 row-M congestion   global route -1.719    -425.9     -0.455     2,969     --     about 952,000
 004 memory clock       global route -2.692    -211.6     -0.441     162       --     about 947,000
 005 lead near 1.1 ns   global route -3.639    -188.6     -0.796     1,037     --     about 934,000
+006 checkpoint band B  global route -1.513    -192.4     -0.481     2         --     about 939,000
+007 LANES = 4 placed   placement    -0.027    -0.058     --         --        --     718,305
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. After the clock

@@ -27,7 +27,7 @@ check fourstate make --no-print-directory fourstate
 check fourstate-broken make --no-print-directory fourstate-broken
 check floorplan-check-broken make --no-print-directory check-floorplan-bad
 check place make --no-print-directory ci-place
-check early signoff run signoff/tre.toml --early build/flow/results/ihp-sg13g2/tre/ci/3_3_place_gp.odb --out build/signoff/ci-early
+check early signoff run signoff/tre.toml --early build/flow/results/ihp-sg13g2/tre/ci/3_place.odb --out build/signoff/ci-early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

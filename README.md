@@ -6,7 +6,11 @@ tape reversal its replay lanes recover timing backward through the ring, save lo
 forward from the earliest locked checkpoint at 2.5 times tape rate, and hand phase and frequency to the detector's
 forward loops.
 
-LAYOUT_PICTURE
+![Placement of the LANES = 4 build, run 007](runs/img/007-lanes4-placement.png)
+
+The picture is the placement of run 007: eight ring memories and the checkpoint memory (grey) in three rows, the
+lanes of band A above row M and of band B below it, capture at the west ends and the output registers at the east
+edge.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst), the
@@ -14,7 +18,38 @@ test plan in [doc/testplan.rst](doc/testplan.rst) and the run records in [runs/]
 
 ## Status
 
-TARGET_TABLE
+The block is **not signed off**. The RTL, testbench, constraints and flow through placement are in place (figures
+from commit 9f0ebef and the runs named below). Clock tree, routing, GDS and the full `signoff run` have not been
+completed at LANES = 4. RTL freeze has not been declared.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| lane throughput | at least 995 stored samples per lane per 1,000 cycles | 1000.0 | bench `workload`, LANES = 4 |
+| loop latency | at most 7 cycles | 7 (6 at LANES = 8) | bench, bit-exact against the model with 3 steps of loop delay |
+| catch-up | about 6,830 cycles at LANES = 8, lanes/8 of that rate at 4 | 39,311 cycles | bench `workload`, LANES = 4 |
+| cell count | about 32,000; LANES set nearest | 33,827 logic cells at LANES = 4 (41,589 at 8) | run 000 |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | placed setup -0.027 ns in func, within the 5% placed target | run 007 |
+| timing-error stage | 1.0 ns more slack than the rest, for ECO A | 2.93 ns placed | run 007 |
+| hold at fast | met | not yet measured after routing at LANES = 4 | open |
+| outline | about 1.6 : 1 at 46% utilization | core 2,640 x 1,652 um, 1.60 : 1, 46.1% placed | run 007, `scripts/check_floorplan.py` |
+| memory clock lead | at least 0.9 ns at slow | 1.00 to 1.53 ns (LANES = 8) | run 005 |
+| row-M openings | crossing signals fit the free tracks | 604 to 740 signals through two 143 um openings, overflow 162 to 1,037; 2 with the checkpoint memory moved to band B (LANES = 8) | runs 003 to 006; open |
+| scan | full scan, 9 chains, none crossing domains | 8 chains of 679 or 680 on clk, 127 on reg_clk; flush passed on the LANES = 8 tree | run 007, `make scan-flush` |
+| idle power | at most 15% of full-load replay | 9.2%, estimate on a synthesized LANES = 8 netlist without parasitics | `make idle-power` |
+| static IR drop | within 3% per rail | not measured | open |
+| DRC, LVS | clean | not run | open |
+| mutants | 26 of 30 and 14 of 20 caught | passed in CI at LANES = 4 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (LANES = 8) | `signoff run --only coverage` |
+
+What is closed: the specification and interface, the design review table, the RTL of every unit at LANES = 4 and 8,
+the reference model and the self-checking testbench (nine runs, bit-exact at both lane counts), the constraints of
+both modes, the floorplan, pin, grid, scan-swap and placement scripts, our own scan, idle-power, clock-lead,
+four-state and floorplan checks, and CI through global placement.
+
+What is open: the row-M congestion at global route (run 006 takes the plan's fallback of moving the checkpoint memory
+out of row M and leaves 2 overflows, at -0.51 ns after the tree; a send register on each serial link and lane
+placement guides are the next changes), the clock tree, routing and GDS of
+the LANES = 4 build, the full `signoff run` in both modes at every corner, IR drop, DRC and LVS, and RTL freeze.
 
 ## Tools
 
