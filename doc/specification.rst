@@ -287,6 +287,86 @@ Clocks, resets and modes
   cross-domain resets. Each has ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path
   -hold``.
 
+Floorplan
+---------
+
+The memories are 784.48 um wide and 191.34 um (ring) or 118.78 um (checkpoint) high, with all signal pins on one long
+edge, and they block Metal1 to Metal4. They stand in a 3 x 3 grid of three rows with two logic bands between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West
+     - Middle
+     - East
+     - Pins face
+   * - N
+     - ring 0
+     - ring 1
+     - ring 2
+     - down, band A
+   * - M
+     - ring 3 (up)
+     - checkpoint (up)
+     - ring 4 (down)
+     - band A, band A, band B
+   * - S
+     - ring 5
+     - ring 6
+     - ring 7
+     - up, band B
+
+Memories are placed R0 or MX only, with a 12 um halo and a partial placement blockage (50%) in front of each pin
+edge, so that the placer leaves routing room where the read data leave the memory. The read-capture registers are
+moved in front of their memory's pins after global placement and stay within 100 um of them. The sample bus enters at
+the west edge, the replay and handoff outputs leave at the east edge, the servo and register ports and the clocks and
+resets enter on the north edge in the gaps between the row-N memories, and the scan ports are on the south edge.
+
+Signals use Metal1 to Metal5. The core is 2,640 x 1,652 um (1.60 : 1). At LANES = 4 the placed standard cells
+(718,305 um2) and the memories (1,294,000 um2) fill 46.1% of it.
+
+Row M leaves two openings of about 143 um between its memories. Each carries about 300 vertical tracks on Metal2 and
+on Metal4, of which about 209 are usable after the router's adjustment for vias and pin access. The trial global route
+at LANES = 8 counted 604 to 740 signals crossing row M against 834 usable tracks and left overflow over the row-M
+memories. The plan's fallback moves the checkpoint memory under ring 3, facing band B, so that ring 3 and ring 4 sit at
+the core's ends with one opening of about 1,070 um (2,231 tracks a layer). With it the overflow fell to 2.
+
+Power grid
+----------
+
+Standard-cell rails run on Metal1. Vertical TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um
+pitch, cover the whole core, and the supply pins are the TopMetal2 straps, which the chip grid joins. Each memory
+brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as Metal4 columns, crossed by Metal5 straps (2.4 um at a 16 um pitch)
+that tie up to TopMetal1. The strap sizes are the first estimate. They are checked against the 3% static drop limit
+once the power of the final netlist is measured.
+
+Sizes and margins
+-----------------
+
+* Ring. 4,096 samples a track at one 64-bit word a sample need 4,096 words, which eight 512-word memories hold. With
+  the sample index interleaved over the memories, one row read gives every lane eight samples, so the sweep needs one
+  memory cycle in eight and capture 0.4 writes a cycle.
+* Catch-up. At LANES = 8 a lane sweeps one sample a cycle (120 MS/s) while the writer adds 0.4 (48 MS/s), so the
+  sweep closes at 0.6 samples a cycle, 4,096 / 0.6 = 6,827 cycles from a full buffer. At LANES = 4 the sweep makes 0.5
+  samples a cycle and closes at 0.1, so the forward pass is about ten times longer.
+* Overwrite front. Going backward the sweep and the writer separate at 1.4 samples a cycle at LANES = 8, so a full
+  buffer is used up after 4,096 / 1.4 = 2,926 cycles. The default depth of 2,816 samples (22 checkpoints) keeps the
+  128-sample guard. At LANES = 4 they separate at 0.9 samples a cycle, and the guard ends the pass after about
+  2,190 steps.
+* SEEK. Eight restore reads and the first row read take at most 40 cycles, in which the writer advances 16 samples,
+  well inside the 128-sample guard (320 cycles).
+* Handoff lag. The pass ends when a row is incomplete as its read falls due. With the read-ahead of the sequencer and
+  the eight-cycle drain, ``hnd_lag`` is at least 2 and at most 22 at any legal arrival pattern, which the bound of 24
+  covers.
+* Loop latency. The six stages of the lane (window and coefficient select, products, sum and slicer, timing error,
+  loop filter, phase update) give six cycles at LANES = 8. At LANES = 4 one more register aligns the two track
+  contexts, which gives seven, the limit.
+* Memory clock lead. The memories' clock-to-output is 6.4 to 6.7 ns at slow, which leaves about 1.2 ns of an 8.08 ns
+  budget for the read-capture register. Their input hold is 0.85 ns (address) and 0.99 ns (data) at slow. A branch
+  that clocks the memories at least 0.9 ns before the register leaves adds that time to the read path and covers
+  most of the hold, so few delay cells are needed on the memory inputs.
+
 Clock gating
 ------------
 

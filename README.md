@@ -39,7 +39,7 @@ completed at LANES = 4. RTL freeze has not been declared.
 | static IR drop | within 3% per rail | not measured | open |
 | DRC, LVS | clean | not run | open |
 | mutants | 26 of 30 and 14 of 20 caught | passed in CI at LANES = 4 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches (LANES = 8) | `signoff run --only coverage` |
+| coverage | 90% of lines and branches | 100% lines (787), 99.7% branches (337 of 338) at LANES = 4 | `signoff run --only coverage` |
 
 What is closed: the specification and interface, the design review table, the RTL of every unit at LANES = 4 and 8,
 the reference model and the self-checking testbench (nine runs, bit-exact at both lane counts), the constraints of
