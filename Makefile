@@ -6,6 +6,12 @@ export TMPDIR ?= /tmp
 
 all: ci
 
+# Unchanged files keep the date of their content, so a fresh checkout redoes only the stages whose inputs changed.
+KEEP_DATES := $(shell python3 scripts/keep_dates.py || echo failed)
+ifneq ($(KEEP_DATES),)
+$(error scripts/keep_dates.py: $(KEEP_DATES))
+endif
+
 include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
