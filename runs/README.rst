@@ -19,6 +19,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 005 lead near 1.1 ns   global route -3.639    -188.6     -0.796     1,037     --     about 934,000
 006 checkpoint band B  global route -1.513    -192.4     -0.481     2         --     about 939,000
 007 LANES = 4 placed   placement    -0.027    -0.058     --         --        --     718,305
+008 L4, ckpt band B    global route -2.748    -315.6     -0.313     297       --     --
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. After the clock

@@ -32,8 +32,8 @@ completed at LANES = 4. RTL freeze has not been declared.
 | timing-error stage | 1.0 ns more slack than the rest, for ECO A | 2.93 ns placed | run 007 |
 | hold at fast | met | not yet measured after routing at LANES = 4 | open |
 | outline | about 1.6 : 1 at 46% utilization | core 2,640 x 1,652 um, 1.60 : 1, 46.1% placed | run 007, `scripts/check_floorplan.py` |
-| memory clock lead | at least 0.9 ns at slow | 1.00 to 1.53 ns (LANES = 8) | run 005 |
-| row-M openings | crossing signals fit the free tracks | 604 to 740 signals through two 143 um openings, overflow 162 to 1,037; 2 with the checkpoint memory moved to band B (LANES = 8) | runs 003 to 006; open |
+| memory clock lead | at least 0.9 ns at slow | at least 1.27 ns at LANES = 4 (1.00 at LANES = 8) | runs 008, 005 |
+| row-M openings | crossing signals fit the free tracks | LANES = 8: 604 to 740 signals through two 143 um openings, overflow 162 to 1,037, and 2 with the checkpoint memory moved to band B. LANES = 4 with that move: 1,138 signals at 57% of the opening, overflow 297 over ring 4 | runs 003 to 006, 008; open |
 | scan | full scan, 9 chains, none crossing domains | 8 chains of 679 or 680 on clk, 127 on reg_clk; flush passed on the LANES = 8 tree | run 007, `make scan-flush` |
 | idle power | at most 15% of full-load replay | 9.2%, estimate on a synthesized LANES = 8 netlist without parasitics | `make idle-power` |
 | static IR drop | within 3% per rail | not measured | open |
@@ -46,10 +46,10 @@ the reference model and the self-checking testbench (nine runs, bit-exact at bot
 both modes, the floorplan, pin, grid, scan-swap and placement scripts, our own scan, idle-power, clock-lead,
 four-state and floorplan checks, and CI through global placement.
 
-What is open: the row-M congestion at global route (run 006 takes the plan's fallback of moving the checkpoint memory
-out of row M and leaves 2 overflows, at -0.51 ns after the tree; a send register on each serial link and lane
-placement guides are the next changes), the clock tree, routing and GDS of
-the LANES = 4 build, the full `signoff run` in both modes at every corner, IR drop, DRC and LVS, and RTL freeze.
+What is open: the congestion at global route (with the checkpoint memory out of row M, run 006 at LANES = 8 left 2
+overflows and run 008 at LANES = 4 left 297 over ring 4, because the unfenced two-track lanes spread to the east
+ends of both bands; lane placement guides and a send register on each serial link are the next changes), repair
+after global route, detailed routing and GDS of the LANES = 4 build, the full `signoff run` in both modes at every corner, IR drop, DRC and LVS, and RTL freeze.
 
 ## Tools
 
