@@ -291,7 +291,8 @@ Floorplan
 ---------
 
 The memories are 784.48 um wide and 191.34 um (ring) or 118.78 um (checkpoint) high, with all signal pins on one long
-edge, and they block Metal1 to Metal4. They stand in a 3 x 3 grid of three rows with two logic bands between them.
+edge, and they block Metal1 to Metal4. The ring memories stand in three rows with two logic bands between them; the
+checkpoint memory stands under ring 3, at the west end of band B.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +308,10 @@ edge, and they block Metal1 to Metal4. They stand in a 3 x 3 grid of three rows 
      - ring 2
      - down, band A
    * - M
-     - ring 3 (up)
-     - checkpoint (up)
+     - ring 3 (up), checkpoint under it (down)
+     - opening
      - ring 4 (down)
-     - band A, band A, band B
+     - band A, band B, band B
    * - S
      - ring 5
      - ring 6
@@ -326,11 +327,13 @@ resets enter on the north edge in the gaps between the row-N memories, and the s
 Signals use Metal1 to Metal5. The core is 2,640 x 1,652 um (1.60 : 1). At LANES = 4 the placed standard cells
 (718,305 um2) and the memories (1,294,000 um2) fill 46.1% of it.
 
-Row M leaves two openings of about 143 um between its memories. Each carries about 300 vertical tracks on Metal2 and
-on Metal4, of which about 209 are usable after the router's adjustment for vias and pin access. The trial global route
-at LANES = 8 counted 604 to 740 signals crossing row M against 834 usable tracks and left overflow over the row-M
-memories. The plan's fallback moves the checkpoint memory under ring 3, facing band B, so that ring 3 and ring 4 sit at
-the core's ends with one opening of about 1,070 um (2,231 tracks a layer). With it the overflow fell to 2.
+Row M leaves one opening of about 1,070 um between ring 3 and ring 4 (2,231 tracks on Metal2 and on Metal4). The
+plan's first floorplan had the checkpoint memory in the middle of row M, which leaves two openings of about 143 um
+with about 300 vertical tracks each; the trial global routes at LANES = 8 counted 604 to 740 signals crossing row M
+against 834 usable tracks there and overflowed over the row-M memories (runs 003 to 005). The plan's fallback, taken
+here, moves the checkpoint memory under ring 3, facing band B. At LANES = 4, 1,162 signals cross the opening, at 37%
+of its raw vertical tracks, and the global route has no overflow (run 009). The global router steers demand off
+Metal2 with adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5; placement sees a flat 0.3.
 
 Power grid
 ----------

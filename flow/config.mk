@@ -45,7 +45,9 @@ export SKIP_REPORT_METRICS = 1
 TRE_CORE_WIDTH ?= 2640
 TRE_CORE_HEIGHT ?= 1650
 TRE_CORE_MARGIN ?= 15
-export TRE_CHECKPOINT ?= middle
+# The checkpoint memory sits under ring 3 facing band B (the plan's fallback): with it in the middle of row M the
+# global route overflowed over the row-M memories (runs 003 to 005); under ring 3 it left one opening of 1,070 um.
+export TRE_CHECKPOINT ?= band_b
 export CORE_AREA := $(shell awk -v w=$(TRE_CORE_WIDTH) -v h=$(TRE_CORE_HEIGHT) -v m=$(TRE_CORE_MARGIN) \
     'BEGIN { x = int(m / 0.48 + 0.5) * 0.48; y = int(m / 3.78 + 0.5) * 3.78; \
              printf "%.2f %.2f %.2f %.2f", x, y, x + int(w / 0.48 + 0.5) * 0.48, y + int(h / 3.78 + 0.5) * 3.78 }')
@@ -79,6 +81,12 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Global routing gives up after ten rounds on overflow, which takes about ten minutes here; the stock thirty
-# rounds ran for over an hour on row M. The channel report routes on past overflow for its picture.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# Global routing stops after 30 rounds on overflow. Run 008 stopped at 10 with 11 nets driven straight over ring 4;
+# 12 rounds detoured them through the opening (run 009). The stock 100 rounds ran for over an hour on row M.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Routing adjustments for the global router only, so that placement keeps the flat 0.3 of flow/fastroute.tcl.
+export PRE_GLOBAL_ROUTE_TCL = $(TRE_FLOW)/global_route_layers.tcl
+
+# FILL
+# Fill cells only: the kit's decap cells are left out.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -15,3 +15,4 @@ $(TRE_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	grep -q 'max_capacitance  : "0.064"' $@
+$(RESULTS_DIR)/5_1_grt.odb: $(TRE_FLOW_DIR)global_route_layers.tcl

@@ -10,8 +10,28 @@ from layout_picture import write_png  # noqa: E402
 
 VERTICAL = ("Metal2", "Metal4")
 HORIZONTAL = ("Metal3", "Metal5")
-ADJUSTMENT = 0.3
 CELL_UM = 5.0
+
+
+def adjustments():
+    """Each routing layer's adjustment, as the global router's hook script sets it."""
+    path = os.environ["PRE_GLOBAL_ROUTE_TCL"]
+    found = {}
+    with open(path) as script:
+        for line in script:
+            words = line.split()
+            if words[:1] != ["set_global_routing_layer_adjustment"]:
+                continue
+            if len(words) != 3:
+                raise RuntimeError(f"{path}: cannot read '{line.strip()}'")
+            first, _, last = words[1].partition("-")
+            low, high = int(first[5:]), int((last or first)[5:])
+            for number in range(low, high + 1):
+                found[f"Metal{number}"] = float(words[2])
+    missing = [layer for layer in VERTICAL if layer not in found]
+    if missing:
+        raise RuntimeError(f"{path} sets no adjustment for {', '.join(missing)}")
+    return found
 
 
 def tracks_between(block, layer_name, low, high):
@@ -80,12 +100,13 @@ def main():
 
     print("Row M openings: signals crossing against vertical tracks")
     print(f"{'opening':10} {'width um':>9} {'layer':7} {'tracks':>7} {'usable':>7} {'crossing':>9} {'use':>6}")
+    adjustment = adjustments()
     total_tracks = total_usable = 0
     for name, low, high in openings:
         width = (high - low) / micron
         for layer in VERTICAL:
             tracks = tracks_between(block, layer, low, high)
-            usable = int(tracks * (1 - ADJUSTMENT))
+            usable = int(tracks * (1 - adjustment[layer]))
             used = len(crossing[name][layer])
             total_tracks += tracks
             total_usable += usable
@@ -95,11 +116,12 @@ def main():
         for layer in VERTICAL:
             nets |= crossing[name][layer]
     print(f"signals crossing row M: {len(nets)}, vertical tracks in the openings: {total_tracks} "
-          f"({total_usable} after the {ADJUSTMENT:.0%} adjustment)")
+          f"({total_usable} after the global router's adjustments: "
+          + ", ".join(f"{layer} {adjustment[layer]:.0%}" for layer in VERTICAL) + ")")
 
     # CONGESTION PICTURE
     # Route guides give the demand of the vertical layers; the router's own report gives the overflowing gcells.
-    capacity = 2 * CELL_UM / 0.48 * (1 - ADJUSTMENT)
+    capacity = CELL_UM / 0.48 * sum(1 - adjustment[layer] for layer in VERTICAL)
     usage = (demand["Metal2"] + demand["Metal4"]) / capacity
     image = numpy.full((rows, columns, 3), 255, dtype=numpy.uint8)
     level = numpy.clip(usage, 0, 1)[..., None]

@@ -20,6 +20,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 006 checkpoint band B  global route -1.513    -192.4     -0.481     2         --     about 939,000
 007 LANES = 4 placed   placement    -0.027    -0.058     --         --        --     718,305
 008 L4, ckpt band B    global route -2.748    -315.6     -0.313     297       --     --
+009 more route rounds  global route -3.050    -278.2     -0.310     0         --     --
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. After the clock

@@ -34,7 +34,7 @@ reason = "asynchronous resets, released through each domain's reset synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.req_level", "u_regs.done_level", "u_core_rstsync.rst_n_out", "u_port_rstsync.rst_n_out"]
+from = ["u_regport.req_level", "u_regs.done_level", "u_core_rstsync.held", "u_port_rstsync.held"]
 reason = "request and done levels of the register port handshake, and each domain's reset seen by the other"
 
 [[crossing]]
