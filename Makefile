@@ -40,6 +40,11 @@ fourstate-broken:
 signoff-quick:
 	signoff run signoff/tre.toml --only lock,design,bench --out build/signoff/quick
 
+# SIGN-OFF
+# The whole build to GDS, the sign-off command and the own checks on the final database; outside CI.
+signoff:
+	bash scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh

@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/h
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final place-report clock-report grt-report ci-place check-floorplan \
+.PHONY: synth floorplan place cts grt route final eco place-report clock-report grt-report ci-place check-floorplan \
     check-floorplan-bad check-place-bad
 
 synth:
@@ -29,6 +29,30 @@ route:
 
 final:
 	$(ORFS) finish
+
+# TIMING ECO
+# The last setup and hold misses are repaired on the routed database of the flow (flow/eco.tcl) in the variant eco,
+# whose final report and GDS stages are the flow's own. Sign-off reads the variant eco.
+ECO_FROM = $(FLOW_WORK)/results/ihp-sg13g2/tre/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+.PHONY: eco eco-stages
+eco:
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=base final
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages
+
+eco-stages: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM)/6_final.odb $(CURDIR)/flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_FROM)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl TRE_ECO_START=$(ECO_FROM)/6_final.odb \
+	    TRE_ECO_SPEF=$(ECO_FROM)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds elapsed
 
 # REPORTS
 place-report: place
@@ -67,8 +91,10 @@ ci-place-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_check
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
 
+FLOORPLAN_STAGE ?= 3_place.odb
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=3_place.odb RUN_LOG_NAME_STEM=3_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py TRE_STAGE_DB=$(FLOORPLAN_STAGE) \
+	    RUN_LOG_NAME_STEM=$(basename $(FLOORPLAN_STAGE))_floorplan
 
 # Both checks must fail on spoiled copies of the CI placement, which is built first if it is missing.
 check-floorplan-bad:

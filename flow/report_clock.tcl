@@ -36,17 +36,35 @@ foreach corner [dict keys $register_times] {
         puts [format "  %-45s %s: arrival %.3f ns, lead %.3f ns" $pin $corner [expr {1e9 * $time}] [expr {1e9 * ($mean - $time)}]]
     }
 }
-# SEQUENCER LEAVES
-# Leaves that clock the sequencer keep room for more flops, so their fanout is listed.
+# SEQUENCER AND REGISTER FILE LEAVES
+# Clock nets that reach the sequencer or the register file keep room for ECO flops (DR-9): a leaf, which drives only
+# registers, clock gates and the tree's dummy loads (clkload*), has at most 6 sinks. A branch net of the tree that
+# also drives some of their flops directly is listed apart, with its clock buffers counted among the sinks.
 set block [ord::get_db_block]
-set leaves [dict create]
+set nets [dict create]
 foreach inst [$block getInsts] {
-    if {![string match u_seq.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![string match u_seq.* [$inst getName]] && ![string match u_regs.* [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential]} continue
     set net [[$inst findITerm CLK] getNet]
-    dict set leaves [$net getName] [llength [$net getITerms]]
+    dict set nets [$net getName] $net
 }
-dict for {net pins} $leaves {
-    puts [format "sequencer leaf %-40s %d sinks" $net [expr {$pins - 1}]]
+set worst_leaf 0
+dict for {name net} $nets {
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        incr sinks
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] && ![string match clkload* [$inst getName]]} { incr buffers }
+    }
+    if {$buffers == 0} {
+        set worst_leaf [expr {max($worst_leaf, $sinks)}]
+        puts [format "leaf   %-40s %d sinks" $name $sinks]
+    } else {
+        puts [format "branch %-40s %d sinks, %d of them clock buffers" $name $sinks $buffers]
+    }
 }
+puts [format "sequencer and register file: %d clock nets, largest leaf fanout %d (limit 6)" [dict size $nets] $worst_leaf]
 
 report_clock_skew -setup

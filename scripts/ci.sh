@@ -22,7 +22,7 @@ check() {
 }
 
 check lint make --no-print-directory lint
-check function signoff run signoff/tre.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+check function signoff run signoff/tre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 check fourstate make --no-print-directory fourstate
 check fourstate-broken make --no-print-directory fourstate-broken
 check floorplan-check-broken make --no-print-directory check-floorplan-bad

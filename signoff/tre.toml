@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/tre/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tre/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tre/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/tre/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tre/eco/6_final.gds"
 
 # MEMORIES
 
