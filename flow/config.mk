@@ -68,8 +68,7 @@ export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_FLOW)/detail_place.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 6
-export CTS_BUF_DISTANCE = 100
+include $(TRE_FLOW)/clock_tree.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_FLOW)/repair.tcl
 export TRE_FLOW_SDC = $(TRE_FLOW)/tre_flow.sdc
@@ -86,6 +85,7 @@ export MAX_ROUTING_LAYER = Metal5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Routing adjustments for the global router only, so that placement keeps the flat 0.3 of flow/fastroute.tcl.
 export PRE_GLOBAL_ROUTE_TCL = $(TRE_FLOW)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TRE_FLOW)/global_route_antennas.tcl
 
 # FILL
 # Fill cells only: the kit's decap cells are left out.

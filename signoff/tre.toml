@@ -15,6 +15,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The memory views limit every output to 6.4e-14 pF, a unit slip for 64 fF that no load meets; the constraints hold
+# the outputs to 64 fF (constraints/tre_common.sdc).
+[[timing.macro_pin]]
+name = ["u_ring.gen_macro*.u_sram.u_macro/A_DOUT*", "u_ckpt.u_sram.u_macro/A_DOUT*"]
+reason = "memory view's output capacitance limit of 6.4e-14 pF is a unit slip for 64 fF; the SDC holds them to 64 fF"
+
 # MODES
 
 [[mode]]
