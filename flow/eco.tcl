@@ -1,9 +1,12 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# One round of setup and hold repair on the final database of the flow, with the parasitics extracted from it.
+# One round of slew, capacitance, hold and setup repair on the final database of the flow, timed with the parasitics
+# that the sign-off command extracted from it for its slow and fast corners.
 # Only new and resized cells move; only their nets are routed again. The result is written as 6_1_fill.odb of the
 # ECO variant, from which the flow's final report and GDS stages take over.
 #   TRE_ECO_START  the routed database (6_final.odb of the flow)
-#   TRE_ECO_SPEF   its extracted parasitics (6_final.spef)
+#   TRE_ECO_DRC    the flow's detailed-route violation report: its signal nets are routed again too
+#   TRE_ECO_SPEF_SLOW, TRE_ECO_SPEF_FAST   its parasitics at the slow and fast corners (parasitics/CORNER.spef of a
+#                                         sign-off run on it)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRE_ECO_START)
@@ -15,9 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TRE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TRE_ECO_SPEF)
-}
+read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
 
 proc eco_slack {label} {
     foreach scene {slow fast} {
@@ -35,13 +37,56 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
-# Hold first, then setup with hold kept; the margins are the flow's.
+# Fill comes out, and the global router records every net changed from here on.
 remove_fillers
 global_route -start_incremental
+
+# CLOCK NETS FAR FROM THEIR SINKS
+# A clock buffer of the tree whose sinks are all registers, and lie more than 500 um from it, gets a buffer at their
+# centre: the tree builder left the checkpoint controller's gated registers 1,400 um from their branch buffer, where
+# their clock slew at the typical corner was 278 ps (run 010).
+set far_um 500.0
+set micron [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm } else { lappend sinks $iterm }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set registers 1
+    set far 0
+    set sx 0
+    set sy 0
+    lassign [$driver getAvgXY] ok dx dy
+    foreach sink $sinks {
+        if {![[[$sink getInst] getMaster] isSequential]} { set registers 0; break }
+        lassign [$sink getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        if {abs($x - $dx) + abs($y - $dy) > $far_um * $micron} { set far 1 }
+    }
+    if {!$registers || !$far} continue
+    set x [expr {$sx / [llength $sinks] / $micron}]
+    set y [expr {$sy / [llength $sinks] / $micron}]
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+        -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"] \
+        -location [list $x $y] -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    puts [format "eco: clock net %s, %d registers, buffered at %.1f %.1f" $name [llength $sinks] $x $y]
+    incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers added"
+
+# REPAIR
+# Slew and capacitance with a 10% margin first, then hold, then setup with hold kept. New and rerouted nets are timed
+# on estimates until the final report extracts again, so setup keeps a margin of 0.1 ns.
+set setup_margin 0.1
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+eco_slack repaired
 
 # Only new and resized cells are placed; every other cell is locked where it stands.
 set changed {}
@@ -59,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 dict for {name master} $before {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* $master]} { incr removed }
 }
 puts "eco: [llength $changed] cells new or resized, $removed removed"
 detailed_placement
@@ -77,18 +122,33 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+# Signal nets that the flow's detailed route left in a violation are routed again from their guides.
+set drc_nets 0
+set report [open $::env(TRE_ECO_DRC)]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} continue
+        dict set nets $name $net
+        incr drc_nets
+    }
+}
+close $report
+puts "eco: $drc_nets nets from the flow's routing violations"
+puts "eco: [dict size $nets] nets routed again"
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # DETAILED ROUTING, ANTENNAS, FILL
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1]
+# The routing layers are those of flow/fastroute.tcl.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
@@ -99,7 +159,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# In a session that has routed, the write_db command stopped once with STA-0565 ("requires one positional argument")
+# on a single path, so the database is written through the call beneath it, and checked.
+set database [file nativename [file join $::env(RESULTS_DIR) 6_1_fill.odb]]
+ord::write_db_cmd $database
+if {![file exists $database]} {
+    error "eco: $database was not written"
+}
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Slack on parasitics extracted afresh from the patched wiring.

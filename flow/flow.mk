@@ -31,24 +31,31 @@ final:
 	$(ORFS) finish
 
 # TIMING ECO
-# The last setup and hold misses are repaired on the routed database of the flow (flow/eco.tcl) in the variant eco,
-# whose final report and GDS stages are the flow's own. Sign-off reads the variant eco.
-ECO_FROM = $(FLOW_WORK)/results/ihp-sg13g2/tre/base
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/eco
+# The last slew, capacitance, setup and hold misses are repaired on the routed database of the flow (flow/eco.tcl) in
+# the variant eco, timed on the parasitics that signoff extracts from it; the final report and GDS stages are the
+# flow's own. Sign-off reads the variant eco.
+ECO_FROM_VARIANT ?= base
+ECO_VARIANT ?= eco
+ECO_FROM = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco eco-stages
 eco:
-	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=base final
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=$(ECO_FROM_VARIANT) final
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages
 
 eco-stages: $(ECO_RESULTS)/6_final.gds
 
+ECO_SIGNOFF = $(CURDIR)/build/signoff/$(ECO_VARIANT)-input
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM)/6_final.odb $(CURDIR)/flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
+	signoff run signoff/tre.toml -D variant=$(ECO_FROM_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_SIGNOFF)
 	cp $(ECO_FROM)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl TRE_ECO_START=$(ECO_FROM)/6_final.odb \
-	    TRE_ECO_SPEF=$(ECO_FROM)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
+	    TRE_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    TRE_ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    TRE_ECO_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)/5_route_drc.rpt RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

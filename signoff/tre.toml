@@ -2,10 +2,14 @@ include = "signoff/tre.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's variant: eco, the timing ECO on the routed database, is signed off; base is the flow's own result.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/tre/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tre/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tre/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/tre/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tre/$variant/6_final.gds"
 
 # MEMORIES
 
