@@ -41,7 +41,8 @@ First review
      - high
      - Bytes for the other band cross on serial links, 32 wires each way. The row-M openings are checked by a track
        count before RTL freeze.
-     - global route of the trial placement, floorplan notes
+     - global route of the trial placement, floorplan notes; runs 003 to 009: with the checkpoint memory under ring 3,
+       one opening of 1,070 um carries 1,162 crossing signals at 37% of its tracks, with no overflow
    * - DR-5
      - All lanes lock early at one checkpoint, so eight restores meet one read port in the first forward cycle.
      - medium
@@ -65,13 +66,15 @@ First review
      - medium
      - The memory clock branch leads the register leaves by at least 0.9 ns at slow, measured per memory after the
        tree. The rest is repaired with counted delay cells kept out of the channel mouths.
-     - clock tree run, macro clock lead script
+     - clock tree run, macro clock lead script; run 012 after routing: every memory leads by 1.58 ns or more at slow,
+       with 7 delay cells on memory inputs, none in a channel mouth
    * - DR-9
      - The ECO status flag has no clock leaf that sees both its set and its clear.
      - medium
      - The flag goes on the sequencer's ungated leaf, kept at a fanout of 6 or less, with free sites and a scan
        insertion point.
-     - clock tree report of that leaf
+     - clock tree report of that leaf; run 012: 117 of the 119 leaves that clock the sequencer and register file
+       have 6 sinks or fewer; the two leaves of the gated start_fill register group have 7 (open)
 
 Second review
 -------------

@@ -325,7 +325,14 @@ the west edge, the replay and handoff outputs leave at the east edge, the servo 
 resets enter on the north edge in the gaps between the row-N memories, and the scan ports are on the south edge.
 
 Signals use Metal1 to Metal5. The core is 2,640 x 1,652 um (1.60 : 1). At LANES = 4 the placed standard cells
-(718,305 um2) and the memories (1,294,000 um2) fill 46.1% of it.
+(718,305 um2, run 007) and the memories (1,294,000 um2) fill 46.1% of it. After the clock tree, repair and routing
+the standard cells take 782,832 um2 without fill (run 012, ``scripts/check_floorplan.py`` on the routed database),
+and the core is 47.6% full.
+
+The outline for 46% at the routed area is 2,690 x 1,680 um (1.60 : 1, 4.52 mm2 for 2,076,832 um2 of cells and
+memories). With ring 3 and ring 4 at its ends it leaves one row-M opening of about 1,120 um, 2,335 tracks a layer on
+Metal2 and on Metal4, against 1,162 crossing signals (run 009). The block is built at 2,640 x 1,652 um until the
+outline is changed together with the next full run.
 
 Row M leaves one opening of about 1,070 um between ring 3 and ring 4 (2,231 tracks on Metal2 and on Metal4). The
 plan's first floorplan had the checkpoint memory in the middle of row M, which leaves two openings of about 143 um
@@ -341,8 +348,26 @@ Power grid
 Standard-cell rails run on Metal1. Vertical TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um
 pitch, cover the whole core, and the supply pins are the TopMetal2 straps, which the chip grid joins. Each memory
 brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as Metal4 columns, crossed by Metal5 straps (2.4 um at a 16 um pitch)
-that tie up to TopMetal1. The strap sizes are the first estimate. They are checked against the 3% static drop limit
-once the power of the final netlist is measured.
+that tie up to TopMetal1.
+
+The straps follow from the measured power. The sign-off run of run 012 gives 72.3 mW at the typical corner on the
+full-load workload, 60 mA at 1.2 V over the 4.36 mm2 core, a density J of 13.8 mA/mm2 (1.38e-8 A/um2).
+
+* Drop on the straps. A TopMetal1 strap of width w between two TopMetal2 straps a pitch p apart collects the
+  current of a p x p tile and is fed at both ends, so its worst drop is J R p^3 / (8 w), with R = 0.021 ohm per
+  square (the technology LEF). At w = 2.2 um and p = 75.6 um that is 7 uV; TopMetal2 (0.0145 ohm per square) gives
+  less. A pitch of 900 um would still keep the straps under 12 mV, a third of the 3% limit (36 mV).
+* Drop on the rails. A Metal1 rail (0.135 ohm per square, 0.44 um) between via stacks a pitch apart carries the
+  current of one 3.78 um row: J x 3.78 um x p x R x p / (8 x 0.44 um) = 11 uV at 75.6 um.
+* Current density. The 35 TopMetal1 straps across the core share the 60 mA, 1.7 mA each against 33 mA that 2.2 um
+  carries at the LEF's 15 mA/um.
+* Measured. Sign-off reads a worst static drop of 0.13% (1.50 mV) on VDD and 0.24% (2.92 mV) on VSS, fed over the TopMetal2
+  pins. The drop is local, at clusters of clock and repair buffers, not along the straps, which the estimates
+  above put in microvolts.
+
+The width and pitch are kept at 2.2 um and 75.6 um although the power alone would allow a far sparser grid: the
+pitch sets how often the TopMetal1 straps cross each 784 um memory, ten times, to tie its Metal5 straps up, and the
+TopMetal2 straps are the pins that the chip grid joins.
 
 Sizes and margins
 -----------------

@@ -451,6 +451,17 @@ the others by hand, with copies of the RTL outside the repository where that hel
      - A restore match in BACKWARD needs a recorded ``j`` equal to the boundary's ``j``, and every later boundary of
        the pass has a larger ``j``. It cannot be seen at the ports.
 
+At ``LANES = 4`` the mutants check of the full sign-off run (run 012) passed both bars and left seven survivors,
+which are not yet answered by a test or by a written argument:
+
+* ``gen_lane[0].u_lane.recorded_j``: bit 4 of the value loaded at the pass start inverted (``tre_lane.sv`` line 507).
+* ``gen_lane[0].u_lane.magnitude``: bit 5 of ``aligned_error`` stuck at 1 in its negation (line 397).
+* ``u_seq.read_pos``: bit 12 of the value loaded at the start inverted (``tre_seq.sv`` line 242).
+* ``u_seq.half``: bit 0 of the value loaded at the start inverted (line 242).
+* ``u_seq.step_index`` never reset (line 228).
+* ``gen_lane[0].u_lane.snap_locked``: the condition ``local_pass_init`` inverted (``tre_lane.sv`` line 507).
+* ``gen_lane[2].u_lane.local_shift`` stuck at 1 (line 63).
+
 Not covered
 -----------
 

@@ -167,8 +167,4 @@ if {![file exists $database]} {
     error "eco: $database was not written"
 }
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Slack on parasitics extracted afresh from the patched wiring.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_slack after
+# The slack of the patched wiring is read by the final report's extraction and by signoff.
