@@ -26,14 +26,18 @@ Tool lines (``6_0_eco.log``)::
 The script's last lines then printed the same slack again, from the same annotated parasitics; they measured
 nothing new and are gone from the script.
 
-Sign-off, by check (the checks printed by the time of writing; the run goes on with DRC, LVS, power and IR)::
+Sign-off, by check::
 
     PASS  lock, design, size, structure, bench, crossings, equiv, coverage, placement, parasitics, antenna,
-          corners, sdc, grid, gatesim
+          corners, exceptions, constrained, sdc, grid, gatesim, macros, power (72.50 mW), ir (0.24%), rtl,
+          mutants, drc (0 violations, 4,387 s), goals
+    lvs         shorts: VDD with net7125 (load_slew7135/X)
+    record      setup_slack_ns -0.47318 against the recorded -1.6523; excepted_endpoints 11,646 against 11,644
+    SIGNOFF FAIL tre: 24 passed; failed: routing, lvs, electrical, record; open: slack, clocks
     slack       setup/func/slow: -0.47318 ns, 29 of 11,805 endpoints (u_ckpt.restore_data[26] to
                 gen_lane[0].u_lane.restore_period[10]); hold: -0.125 ns slow, -0.092 typical, -0.088 fast on 2
                 endpoints (read_capture to pending_word, scan shift)
-    electrical  slew at slow 247 pins (worst 4.857 ns against 2.507), at typical 66, memory A_REN of rings 4 and 7
+    electrical  port_buffers: 6 scan ports; slew at slow 247 pins (worst 4.857 ns against 2.507), at typical 66, memory A_REN of rings 4 and 7
                 at fast; capacitance up to 750 fF against 300 on new fanout buffers (43, 32, 24 pins)
     clocks      slew at typical 264.85 ps against 150, 12 registers of the ring's pending word
     routing     rules/Short/Metal5 and shorts: VDD to net7125 on Metal5 at 623.900 205.120 um

@@ -24,7 +24,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 010 first full pass    signoff      -1.680    -17.73     -0.136     0         0      832,620
 011 clock buffers      clock tree   +0.003    0.0        --         --        --     --
 012 buf_8 tree, full   signoff      -1.652    -43.64     -0.133     0         0      784,889
-013 timing ECO         signoff      -0.473    -6.04      -0.125     0         --     --
+013 timing ECO         signoff      -0.473    -6.04      -0.125     0         0      796,157
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,

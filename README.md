@@ -20,7 +20,7 @@ test plan in [doc/testplan.rst](doc/testplan.rst) and the run records in [runs/]
 
 The block is **not signed off**. Two full `signoff run`s judged both modes at every corner: run 012 on the flow's
 routed database (SIGNOFF FAIL on slack, clocks and electrical, which signoff/pending did not yet list when it started; recorded in [runs/signoff.csv](runs/signoff.csv)) and run 013 on the result of the
-timing ECO on it, which `make signoff` judges (its DRC deck was still running at the time of writing; every other check had printed). Every item that fails is listed in
+timing ECO on it, which `make signoff` judges (SIGNOFF FAIL: DRC 0 violations; routing and LVS fail on one short that the ECO's routing made, electrical and record fail, slack and clocks open). Every item that fails is listed in
 [signoff/pending](signoff/pending) with its figure and cause. RTL freeze is declared at commit 9f0ebef (below).
 Figures come from the runs named in the table; the flow and sign-off files that made runs 012 and 013 are those of
 commit 7c3d942, with the ECO script's last report lines removed since.
@@ -42,7 +42,7 @@ commit 7c3d942, with the ECO script's last report lines removed since.
 | idle power | at most 15% of full-load replay | 17.6% on the routed netlist with parasitics (19.2%, 17.3% and 15.3% with the three clock trees of run 011, without parasitics) | run 012, `make idle-power` |
 | power | measured | 72.3 mW at typical on the full-load workload (88.0 mW with the free clock tree of run 010) | run 012 signoff |
 | static IR drop | within 3% per rail | 0.13% VDD, 0.24% VSS | run 012 signoff |
-| DRC, LVS, antenna, routing | clean | run 012: DRC (0 violations), LVS, antenna and routing pass. Run 013: one Metal5 short of a signal to VDD over ring 5 | runs 012 and 013, signoff |
+| DRC, LVS, antenna, routing | clean | run 012: DRC (0 violations), LVS, antenna and routing pass. Run 013: DRC 0 and antenna pass; routing and LVS fail on one Metal5 short of a signal to VDD over ring 5 | runs 012 and 013, signoff |
 | mutants | 26 of 30 and 14 of 20 caught | passed in CI at LANES = 4 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% lines (787), 99.7% branches (337 of 338) at LANES = 4; in CI | `signoff run --only coverage` |
 
