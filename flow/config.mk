@@ -42,8 +42,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
-TRE_CORE_WIDTH ?= 2640
-TRE_CORE_HEIGHT ?= 1650
+TRE_CORE_WIDTH ?= 2690
+TRE_CORE_HEIGHT ?= 1680
 TRE_CORE_MARGIN ?= 15
 # The checkpoint memory sits under ring 3 facing band B (the plan's fallback): with it in the middle of row M the
 # global route overflowed over the row-M memories (runs 003 to 005); under ring 3 it left one opening of 1,070 um.
