@@ -348,7 +348,10 @@ Power grid
 Standard-cell rails run on Metal1. Vertical TopMetal1 and horizontal TopMetal2 straps, 2.2 um wide at a 75.6 um
 pitch, cover the whole core, and the supply pins are the TopMetal2 straps, which the chip grid joins. Each memory
 brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as Metal4 columns, crossed by Metal5 straps (2.4 um at a 16 um pitch)
-that tie up to TopMetal1.
+that tie up to TopMetal1. The straps alternate between the supplies every 8 um, starting 8 um from the memory's
+lower edge, so that every strap ends at least 5.5 um short of either long edge, where the signal pins are. With a
+start of 6 um the last strap over a mirrored ring memory ended 0.14 um below its pin edge, and the router shorted a
+pin's net to it there (run 013).
 
 The straps follow from the measured power. The sign-off run of run 012 gives 72.3 mW at the typical corner on the
 full-load workload, 60 mA at 1.2 V over the 4.36 mm2 core, a density J of 13.8 mA/mm2 (1.38e-8 A/um2).

@@ -18,8 +18,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TRE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
 
 proc eco_slack {label} {
     foreach scene {slow fast} {
@@ -28,7 +26,6 @@ proc eco_slack {label} {
         puts [format "eco %s %s: setup worst %.3f ns, hold worst %.3f ns" $label $scene $setup $hold]
     }
 }
-eco_slack before
 
 # CELLS BEFORE
 set block [ord::get_db_block]
@@ -41,13 +38,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK NETS FAR FROM THEIR SINKS
-# A clock buffer of the tree whose sinks are all registers, and lie more than 500 um from it, gets a buffer at their
-# centre: the tree builder left the checkpoint controller's gated registers 1,400 um from their branch buffer, where
-# their clock slew at the typical corner was 278 ps (run 010).
-set far_um 500.0
+# PARASITICS
+# Placement estimates first, then the extracted parasitics over them, so that a net that repair creates or changes
+# is timed on its estimate. Without the estimates such nets had none (EST-0027), and repair sized new fanout buffers
+# for loads of up to 750 fF against 300 (run 013). Both are read after the router starts recording: read before
+# it, the first inserted buffer stopped with EST-0104.
+estimate_parasitics -placement
+read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
+eco_slack before
+
+# CLOCK NETS WITH SLOW EDGES
+# A clock net of the tree gets a buffer at the centre of its sinks when the slowest clock edge at a register on it
+# exceeds 0.18 ns at the slow corner, which is about 140 ps at the typical corner where the limit is 150. The tree
+# builder left such nets where a buffer stands far from its sinks: the checkpoint controller's gated registers
+# 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers that it drives
+# directly and through six leaves (265 ps at typical, run 013). Nets that drive other clock buffers come first, so
+# that the leaves below them are judged on the mended edge.
+set slew_limit 0.18
 set micron [$block getDbUnitsPerMicron]
-set clock_buffers 0
+set branches {}
+set leaves {}
 foreach net [$block getNets] {
     set driver ""
     set sinks {}
@@ -55,37 +66,54 @@ foreach net [$block getNets] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm } else { lappend sinks $iterm }
     }
     if {$driver eq "" || [llength $sinks] == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set registers 1
-    set far 0
+    set branch 0
+    foreach sink $sinks {
+        if {[string match clkbuf_* [[$sink getInst] getName]]} { set branch 1 }
+    }
+    if {$branch} { lappend branches $net } else { lappend leaves $net }
+}
+set clock_buffers 0
+foreach net [concat $branches $leaves] {
+    set worst 0.0
+    set sinks 0
     set sx 0
     set sy 0
-    lassign [$driver getAvgXY] ok dx dy
-    foreach sink $sinks {
-        if {![[[$sink getInst] getMaster] isSequential]} { set registers 0; break }
-        lassign [$sink getAvgXY] ok x y
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+        lassign [$iterm getAvgXY] ok x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
-        if {abs($x - $dx) + abs($y - $dy) > $far_um * $micron} { set far 1 }
+        incr sinks
     }
-    if {!$registers || !$far} continue
-    set x [expr {$sx / [llength $sinks] / $micron}]
-    set y [expr {$sy / [llength $sinks] / $micron}]
+    if {$worst <= $slew_limit} continue
+    set x [expr {$sx / $sinks / $micron}]
+    set y [expr {$sy / $sinks / $micron}]
     set name [$net getName]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
         -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"] \
         -location [list $x $y] -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-    puts [format "eco: clock net %s, %d registers, buffered at %.1f %.1f" $name [llength $sinks] $x $y]
+    puts [format "eco: clock net %s, %d sinks, slowest register edge %.3f ns, buffered at %.1f %.1f" \
+        $name $sinks $worst $x $y]
     incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers added"
 
 # REPAIR
-# Slew and capacitance with a 10% margin first, then hold, then setup with hold kept. New and rerouted nets are timed
-# on estimates until the final report extracts again, so setup keeps a margin of 0.1 ns.
+# Slew and capacitance twice, with margins of 10% and then 20%: one pass left 2 slew and 10 capacitance misses on
+# the parasitics of run 012, the second none and one at the limit. Then hold, then setup with hold kept. New and
+# rerouted nets are timed on estimates until signoff extracts again, so setup and hold keep 0.1 ns.
 set setup_margin 0.1
+set hold_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 eco_slack repaired
 
 # Only new and resized cells are placed; every other cell is locked where it stands.

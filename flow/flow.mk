@@ -40,7 +40,7 @@ ECO_FROM = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco eco-stages
+.PHONY: eco eco-stages stage-report
 eco:
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=$(ECO_FROM_VARIANT) final
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages
@@ -83,6 +83,15 @@ grt-report: cts
 	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_row_m.png \
 	    TRE_CONGESTION=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_probe_congestion.rpt \
 	    TRE_ROUTE_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/tre/$(FLOW_VARIANT)/5_probe.log RUN_LOG_NAME_STEM=5_channels
+
+# Setup slack of each lane's timing-error register against the rest of the lane, on signoff's slow parasitics of the
+# sign-off run on the ECO variant.
+STAGE_SPEF ?= $(CURDIR)/build/signoff/tre/parasitics/slow_1p08V_125C.spef
+stage-report:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl TRE_STAGE_DB=6_final.odb TRE_STAGE_SPEF=$(STAGE_SPEF) \
+	    RUN_LOG_NAME_STEM=6_stage
 
 # CI
 # Synthesis through placement in its own variant, then the constraint, macro and supply checks and the floorplan
