@@ -35,7 +35,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=regs", "+test=reset_core", "+test=reset_port",
-                 "+test=dr1_end", "+test=dr5_same", "+test=dr7_start", "+test=wrap"]
+                 "+test=dr1_end", "+test=dr5_same", "+test=dr7_start", "+test=wrap",
+                 "+test=lock_edge"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tre_model.py",

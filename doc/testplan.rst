@@ -49,12 +49,13 @@ Stimulus
 --------
 
 Each track is a random binary symbol sequence through a Gaussian read-back pulse (standard deviation 0.42 symbol
-periods) with a peak of 60, plus Gaussian noise of 2 LSB, quantized to 8 bits. A run sets a base period between 1.012
-and 1.071 samples. The tracks spread by plus and minus 0.4% around it, and their periods drift by 0.3% over a segment
-(0.8% in ``wrap``). The servo seed is the base period with an error of up to 0.8%, except in ``idle``, where
-``srv_speed`` is 0x7C00 and the raised seed of 1.0 is 1.2% short. Stretches where no loop can lock are made of
-samples drawn from 0, +110 and -110. They are placed behind a chosen boundary to set the depth at which a track locks,
-or over a whole turnaround to keep a track unlocked, and the generator checks that the model locks exactly there.
+periods) with a peak of 60 (100 in ``lock_edge``), plus Gaussian noise of 2 LSB, quantized to 8 bits. A run sets a
+base period between 1.012 and 1.071 samples. The tracks spread by plus and minus 0.4% around it, and their periods
+drift by 0.3% over a segment (0.8% in ``wrap``). The servo seed is the base period with an error of up to 0.8%,
+except in ``idle``, where ``srv_speed`` is 0x7C00 and the raised seed of 1.0 is 1.2% short. Stretches where no loop
+can lock are made of samples drawn from 0, +110 and -110. They are placed behind a chosen boundary to set the depth at
+which a track locks, or over a whole turnaround to keep a track unlocked, and the generator checks that the model
+locks exactly there.
 
 Samples go out two in every five ``clk`` cycles, never on consecutive edges, driven on the falling edge. In
 ``dr1_end`` the two slots of each five-cycle frame are drawn from an LFSR, and one frame in eight starts a gap of one
@@ -64,9 +65,10 @@ Lock behaviour with the default settings
 ----------------------------------------
 
 We checked with the model that the reset values ``KP = 4``, ``KI = 10`` and ``LOCK_THRESHOLD = 0x1000`` lock the
-tracks in the backward pass with this stimulus. In every turnaround of the cases of both builds, each track that sees
-a signal is locked at the deepest boundary that its pass reaches. The largest interval sum of a locked checkpoint in a
-turnaround is 1,700 to 2,200 with four lanes and 1,750 to 3,480 with eight, against the threshold of 4,096.
+tracks in the backward pass with this stimulus. In every turnaround of the cases of both builds that runs at these
+values, each track that sees a signal is locked at the deepest boundary that its pass reaches. The largest interval
+sum of a locked checkpoint in a turnaround is 1,700 to 2,200 with four lanes and 1,750 to 3,480 with eight, against
+the threshold of 4,096.
 
 The lock detector has two weaknesses, which the tables below show.
 
@@ -217,7 +219,8 @@ Runs
        while ``CTRL.ENABLE`` is clear, ``STATUS`` showing FORWARD, and writes to ``DEPTH``, ``LOOP_GAIN`` and
        ``LOCK_THRESHOLD`` during a turnaround that must not affect it. The next turnaround runs with them. ``KP`` 2,
        ``KI`` 3, a threshold that always locks and a seed 4% short drive ``r`` and ``T`` into all four clamps in both
-       passes, checked bit-exact. Then a register write in the cycle of a turnaround start, described below.
+       passes, checked bit-exact. Then a register write in the cycle of a turnaround start and the latency of a
+       turnaround that locks nothing, described below.
      - interface
      - 2, and 17 where nothing locks
      - 2, and 17 where nothing locks
@@ -274,6 +277,17 @@ Runs
      - R2-2, DR-6
      - 1
      - 2
+   * - ``lock_edge``
+     - The lock compare at its edge, for every track. Short turnarounds end just past boundary 1, and each sets
+       ``LOCK_THRESHOLD`` to the interval sum of one track there, the next one to that sum plus one. The track must
+       stay unlocked at its sum, which leaves a handoff of zeros, and lock one above it, with replay and handoff
+       bit-exact. The other seven tracks carry samples that no loop locks on. The peak of 100 gives timing errors up
+       to about 120, and the generator moves each rise until the errors of each sign in the interval set and clear
+       every magnitude bit from 0 to 6, so that a wrong bit in the magnitude or in the sum moves the sum across the
+       threshold.
+     - lock detector
+     - 16
+     - 16
 
 DR-6 is covered with four lanes, where each lane serves two tracks. The generator checks that the two tracks of
 every lane restore checkpoint words that differ in both ``r`` and ``T`` in ``dr5_same`` and ``wrap``, and the bench
@@ -287,6 +301,14 @@ the cycle in which the core performs the access. Reads of ``STATUS`` at rising o
 the read is not after the start. That read falls in the start cycle and still sees IDLE and ``ARMED``. Writes of
 ``DEPTH`` to 256 one cycle after, in and one cycle before the start must then run 128, 128 and 256 steps, which the
 bench tells from the time to the handoff.
+
+The read trials also check the latency of the sequencer's schedule. A trial that locks nothing must raise
+``hnd_valid`` exactly ``C + s (DEPTH - ((N - 1) mod 8))`` cycles after the falling edge at which the bench raises
+``srv_speed_ok``, where ``s`` is the number of cycles per step (2 with four lanes, 1 with eight) and ``N`` is read
+from ``LAST_SPAN`` after the handoff. The term in ``N`` is the sweep's wait for its first row read, which is one
+step shorter for every sample by which ``N - 1`` lies past the start of its row. The specification leaves this
+latency free, so ``C`` is the figure that we measured on the RTL, 68 cycles with four lanes and 58 with eight. The
+check finds a change of the schedule by a single cycle, which no comparison with the sample-level model can see.
 
 Figures
 -------
@@ -320,54 +342,59 @@ Results
      - Time
    * - ``workload``
      - pass
-     - 4.8 s
+     - 4.9 s
      - pass
-     - 1.9 s
+     - 2.4 s
    * - ``idle``
      - pass
-     - 0.8 s
+     - 0.6 s
      - pass
-     - 0.2 s
+     - 0.3 s
    * - ``regs``
      - pass
      - 1.8 s
      - pass
-     - 1.0 s
+     - 0.9 s
    * - ``reset_core``
      - pass
-     - 1.4 s
+     - 1.7 s
      - pass
-     - 1.4 s
+     - 1.3 s
    * - ``reset_port``
      - pass
-     - 1.5 s
+     - 1.3 s
      - pass
-     - 0.7 s
+     - 0.9 s
    * - ``dr1_end``
+     - pass
+     - 1.3 s
+     - pass
+     - 1.3 s
+   * - ``dr5_same``
      - pass
      - 1.4 s
      - pass
-     - 0.9 s
-   * - ``dr5_same``
-     - pass
-     - 2.0 s
-     - pass
-     - 0.8 s
+     - 1.1 s
    * - ``dr7_start``
      - pass
-     - 3.1 s
+     - 2.5 s
      - pass
-     - 1.7 s
+     - 1.3 s
    * - ``wrap``
      - pass
-     - 3.0 s
+     - 2.7 s
      - pass
-     - 1.7 s
+     - 1.9 s
+   * - ``lock_edge``
+     - pass
+     - 2.2 s
+     - pass
+     - 0.9 s
    * - all
      -
-     - 19.8 s
+     - 20.3 s
      -
-     - 10.3 s
+     - 12.3 s
 
 .. list-table:: Figures of ``workload``
    :header-rows: 1
@@ -386,21 +413,25 @@ Results
      - 6
 
 With four lanes each track advances 500 samples per 1,000 cycles and each lane 1,000. A full-depth turnaround takes
-about 44,000 cycles. The bench checked 25 turnarounds against the model with four lanes and 35 with eight. The
+about 44,000 cycles. The bench checked 41 turnarounds against the model with four lanes and 51 with eight. The
 engine took the planned ``N`` in every one, and ``hnd_lag`` ranged from 2 to 19 in both builds. In the start-cycle
-test the access met the start at offset 11 in both builds.
+test the access met the start at offset 11 in both builds, and every read trial handed off at the latency above.
 
 We saw each new check fail once on a bad input, in copies of the RTL outside the repository. The bad inputs were
 ``rpl_data`` loaded in every cycle (the hold check fails in ``workload``), ``hnd_locked`` without its reset (the reset
 check fails in ``reset_core``), the handoff fields loaded in every cycle (``idle``), a ``DEPTH`` write visible to a
 start in the same cycle (``regs``), and a port that takes requests while the core is in reset (``reset_core``).
+For the checks added against the survivors at ``LANES = 4`` the bad inputs were the error magnitude of lane 0 taken
+with bit 5 of a negative error forced to 1, for either track of the lane (``lock_edge`` fails at the first
+turnaround of that track, where it locks at its own sum), and the backward pass started one cycle late (the latency
+check fails in the first read trial of ``regs``, 325 cycles instead of 324).
 
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and mutants on the default build of the RTL, which was still ``LANES = 8`` when we ran it.
-Both must be measured again once the default becomes ``LANES = 4``, because code that a parameter switches off is not
-counted and the mutants are drawn from the build as elaborated.
+Sign-off measures coverage and mutants on the default build of the RTL. We measured both first at ``LANES = 8`` and
+again at ``LANES = 4``, the default now, because code that a parameter switches off is not counted and the mutants are
+drawn from the build as elaborated.
 
 .. list-table:: Sign-off coverage and mutants, all nine runs, ``LANES = 8``
    :header-rows: 1
@@ -451,16 +482,82 @@ the others by hand, with copies of the RTL outside the repository where that hel
      - A restore match in BACKWARD needs a recorded ``j`` equal to the boundary's ``j``, and every later boundary of
        the pass has a larger ``j``. It cannot be seen at the ports.
 
-At ``LANES = 4`` the mutants check of the full sign-off run (run 012) passed both bars and left seven survivors,
-which are not yet answered by a test or by a written argument:
+At ``LANES = 4`` the mutants check of the full sign-off run (run 012) passed both bars and left seven survivors. We
+answered the two that the ports can show with new checks and wrote the argument for the five that they cannot show.
+Sign-off with all ten runs then gave the figures below (``--only lock,design,bench,coverage,mutants``, four cores).
 
-* ``gen_lane[0].u_lane.recorded_j``: bit 4 of the value loaded at the pass start inverted (``tre_lane.sv`` line 507).
-* ``gen_lane[0].u_lane.magnitude``: bit 5 of ``aligned_error`` stuck at 1 in its negation (line 397).
-* ``u_seq.read_pos``: bit 12 of the value loaded at the start inverted (``tre_seq.sv`` line 242).
-* ``u_seq.half``: bit 0 of the value loaded at the start inverted (line 242).
-* ``u_seq.step_index`` never reset (line 228).
-* ``gen_lane[0].u_lane.snap_locked``: the condition ``local_pass_init`` inverted (``tre_lane.sv`` line 507).
-* ``gen_lane[2].u_lane.local_shift`` stuck at 1 (line 63).
+.. list-table:: Sign-off coverage and mutants, all ten runs, ``LANES = 4``
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 100% (787 of 787)
+     - 90%
+   * - Branches
+     - 99.7% (337 of 338)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 caught, 1 set aside
+     - 26 of 30
+   * - Mutants in control logic
+     - 17 of 20 caught, 5 proved equivalent
+     - 14 of 20
+
+The branch not reached is again the ``scan_mode`` arm of the reset synchronizer. The bench step took 162 s with its
+build (19 s of simulation over the ten runs) and the mutants step 566 s.
+
+.. list-table:: Survivors of run 012 at ``LANES = 4``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Answer
+   * - ``gen_lane[0].u_lane.magnitude``: bit 5 of ``aligned_error`` stuck at 1 in its negation (``tre_lane.sv`` line
+       397)
+     - Caught by ``lock_edge``. A negative error with bit 5 of its code clear, such as -33 to -64, enters the sum of
+       its track 32 too small, so the interval sum of track 0 or 1 falls below a threshold set at its true value. The
+       track locks in the turnaround where the model leaves it unlocked, and the bench fails on its first replay
+       symbol. With a copy of the RTL the bench failed at turnaround 0 for track 0 and at turnaround 2 for track 1,
+       and sign-off reports the mutant caught by ``lock_edge``.
+   * - ``u_seq.half``: bit 0 of the value loaded at the start inverted (``tre_seq.sv`` line 242)
+     - Caught by the latency check in ``regs``. The backward pass starts one cycle later, so every later event of the
+       turnaround comes one cycle late. Symbols, handoff state and ``S`` stay as the model has them, except where the
+       cycle moves a race with the writer, which the bench accepts either way. A trial that locks nothing now hands
+       off one cycle later than the schedule that the bench holds the RTL to.
+   * - ``gen_lane[0].u_lane.recorded_j``: bit 4 of the value loaded at the pass start inverted (line 507)
+     - Equivalent. The lane clears ``recorded_j`` and ``ecp_valid`` of a track in the same cycle at the pass start
+       and sets them in the same cycle at a locked boundary, so ``recorded_j`` holds its start value only while
+       ``ecp_valid`` is low. Every reader is qualified by ``ecp_valid``. In the lane that is the restore match. In the
+       sequencer ``ecp_valid`` and ``ecp_j`` are latched together, the deepest checkpoint is chosen over locked tracks
+       only, and the restore address reaches the checkpoint memory only with the restore strobe, which is the same
+       locked bit.
+   * - ``u_seq.read_pos``: bit 12 of the value loaded at the start inverted (line 242)
+     - Equivalent. In BACKWARD the sequencer uses only bits 2 to 0 (row start) and 11 to 3 (row address) of
+       ``read_pos``, and bits 11 to 0 of its decrement do not depend on bit 12. The compares that read all 16 bits
+       act only in FORWARD, and SEEK reloads the whole register from the forward start before FORWARD, also when
+       nothing locked.
+   * - ``u_seq.step_index`` never reset (line 228)
+     - Equivalent. ``step_index`` is read only by the depth and fill limits, which act only in BACKWARD, because the
+       sweep runs only in BACKWARD and FORWARD and FORWARD ignores them. BACKWARD is entered only at a start, and the
+       start loads zero at the same edge. While the core is in reset the sequencer is held in IDLE and the register
+       cannot count. A second turnaround without a reset, which seven runs have, shows nothing either.
+   * - ``gen_lane[0].u_lane.snap_locked``: the condition ``local_pass_init`` inverted (line 507)
+     - Equivalent. The flag then never changes from its reset value. It is bit 48 of the checkpoint word, which is
+       written to the checkpoint memory and read back into the restore word, of which the lanes use only bits 31 to 0
+       (``r`` and ``T``).
+   * - ``gen_lane[2].u_lane.local_shift`` stuck at 1 (line 63)
+     - Equivalent. With two tracks a lane the sequencer presents each shift twice, for track 0 and then track 1, and
+       the sweep makes one step every two cycles, so ``shift`` is high in every cycle from the first priming shift of
+       a pass to its last step. The stuck copy differs only outside the sweeps, where it shifts unused samples into
+       the windows. Every pass begins with three priming shifts per track, which refill the three newest samples of
+       each track, and the first step's own shift loads the fourth tap, so no step sees a sample shifted in outside
+       a sweep. The interpolator's output between steps reaches ``rpl_data`` only with ``rpl_valid``, which the
+       mutant does not change.
+
+The five equivalent mutants passed all ten runs in copies of the RTL, as sign-off also found. Sign-off's proof of
+equivalence did not finish within its time for any of them, so they remain listed as survivors.
 
 Not covered
 -----------
@@ -468,7 +565,7 @@ Not covered
 * The lock detector's weaknesses above are reported, not tested, because the specification defines the detector as
   it is.
 * The ``scan_mode`` path of the reset synchronizers and scan shift, which are checked by their own simulation.
-* Latency figures beyond those printed. The bench checks the order and values of symbols and the handoff, not the
-  cycle of each symbol.
+* Latency beyond the figures printed and the start trials of ``regs``. The bench checks the order and values of
+  symbols and the handoff, not the cycle of each symbol.
 * A register write in the start cycle is checked for ``DEPTH`` only. The other settings are taken by the same start,
   and writes to them during a turnaround are checked in ``regs``.

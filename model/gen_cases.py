@@ -96,13 +96,13 @@ def quantize(signal):
 class Segment:
     """Samples of one stretch between core resets, numbered as the engine numbers them."""
 
-    def __init__(self, rng, length, period, spread, drift):
+    def __init__(self, rng, length, period, spread, drift, amplitude=AMPLITUDE):
         self.length = length
         tracks = []
         for track in range(model.TRACKS):
             track_period = period * (1.0 + spread * (track - 3.5) / 3.5)
             track_drift = drift * (1 if track % 2 == 0 else -1)
-            signal = read_back_track(rng, length, track_period, track_drift, rng.uniform(0, 1))
+            signal = read_back_track(rng, length, track_period, track_drift, rng.uniform(0, 1), amplitude)
             tracks.append(quantize(signal))
         self.samples = np.array(tracks)
         self.samples[:, :FILLERS] = 0
@@ -209,8 +209,8 @@ class Run:
         self.segments = []
         self.turns = []
 
-    def segment(self, length, period, spread=0.004, drift=0.003):
-        self.segments.append(Segment(self.rng, length, period, spread, drift))
+    def segment(self, length, period, spread=0.004, drift=0.003, amplitude=AMPLITUDE):
+        self.segments.append(Segment(self.rng, length, period, spread, drift, amplitude))
         return len(self.segments) - 1
 
     def turn(self, segment, rise_at, **options):
@@ -505,6 +505,77 @@ def build_dr7_start(build):
     return run
 
 
+# Each turnaround ends just past boundary 1 with LOCK_THRESHOLD at the interval sum of one track there, and the
+# next with that sum plus one, while the other tracks carry samples that no loop locks on. A rise is moved until
+# the errors of each sign in the interval set and clear every magnitude bit from 0 to 6, so that a wrong bit in
+# the magnitude or the sum moves the sum across the threshold. A peak of 100 gives errors up to about 120.
+EDGE_PEAK = 100.0
+EDGE_BITS = 7
+
+
+def edge_bits_toggle(errors):
+    for sign in (-1, 1):
+        codes = [error & 0x3FF for error in errors if error * sign > 0]
+        for bit in range(EDGE_BITS):
+            if all(code >> bit & 1 for code in codes) or not any(code >> bit & 1 for code in codes):
+                return False
+    return True
+
+
+def edge_expectation(track, above):
+    wanted = [None] * model.TRACKS
+    wanted[track] = 1 if above else None
+
+    def check(turn, where):
+        if turn.last_boundary() != 1:
+            raise CaseError(f"{where}: the pass ends after boundary {turn.last_boundary()}")
+        expect_indices(wanted)(turn, where)
+    return check
+
+
+def add_edge_turn(run, segment, rise, track, above, free_from):
+    """free_from is the first sample that no earlier turnaround of the model reads."""
+    others = [other for other in range(model.TRACKS) if other != track]
+    for _ in range(16):
+        rise = align(rise)
+        newest = rise - 1
+        depth = newest - 2 - model.first_boundary(newest) + model.CKPT_INTERVAL + 16
+        if newest - depth - 8 < free_from:
+            rise += 24
+            continue
+        garble(run, segment, others, newest - depth - 8, newest + 4)
+        plan = run.turn(segment, rise, depth=depth, threshold=0)
+        run.solve(len(run.turns) - 1)
+        turn = plan.results[0]["turn"]
+        if len(plan.results) == 1 and edge_bits_toggle(turn.lock_errors[track][1]):
+            plan.threshold = turn.lock_sums[track][1] + above
+            run.solve(len(run.turns) - 1)
+            try:
+                for result in plan.results:
+                    edge_expectation(track, above)(result["turn"], f"{run.name} rise {rise}")
+                if len(plan.results) == 1:
+                    return plan
+            except CaseError:
+                pass
+        run.turns.pop()
+        rise += 24
+    raise CaseError(f"{run.name}: no rise near {rise} gives a clean edge for track {track}")
+
+
+def build_lock_edge(build):
+    run = Run("lock_edge", build, 20)
+    segment = run.segment(short_depth(build, 8000, 18000), 1.041, amplitude=EDGE_PEAK)
+    rise = 700
+    free_from = 0
+    for track in range(model.TRACKS):
+        for above in (0, 1):
+            plan = add_edge_turn(run, segment, rise, track, above, free_from)
+            rise = run.next_rise(plan)
+            free_from = max(result["span"][1] + 3 for result in plan.results)
+            free_from = max(free_from, plan.newest() + 4)
+    return run
+
+
 def build_wrap(build):
     run = Run("wrap", build, 19)
     segment = run.segment(13600 if build.lanes == 8 else 24000, 1.036, drift=0.008)
@@ -537,6 +608,7 @@ BUILDERS = {
     "dr5_same": build_dr5_same,
     "dr7_start": build_dr7_start,
     "wrap": build_wrap,
+    "lock_edge": build_lock_edge,
 }
 
 

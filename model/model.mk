@@ -9,7 +9,7 @@ model:
 # build/verif/NAME.log and the target fails when any run does not end in BENCH PASS. Verilator's own
 # closing report lines start with a dash and are skipped.
 BENCH_DIR = build/verif/bench
-BENCH_RUNS ?= workload idle regs reset_core reset_port dr1_end dr5_same dr7_start wrap
+BENCH_RUNS ?= workload idle regs reset_core reset_port dr1_end dr5_same dr7_start wrap lock_edge
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS = $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \

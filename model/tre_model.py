@@ -164,10 +164,12 @@ class Turnaround:
         self.locked_index = [None] * TRACKS
         self.backward_symbols = [[] for _ in range(TRACKS)]
         self.lock_sums = [dict() for _ in range(TRACKS)]
+        self.lock_errors = [dict() for _ in range(TRACKS)]
         for track in range(TRACKS):
             loop = TrackLoop(self.kp, self.ki, self.delay)
             loop.start(self.seed_period, 0)
             error_sum = 0
+            errors = []
             for step in range(self.backward_steps):
                 base = self.newest - 2 - step
                 offset = self.base0 - base
@@ -176,11 +178,14 @@ class Turnaround:
                     locked = index >= 1 and error_sum < self.threshold
                     self.snapshots[track][index] = (loop.remainder, loop.period, error_sum, locked)
                     self.lock_sums[track][index] = error_sum
+                    self.lock_errors[track][index] = errors
                     if locked:
                         self.locked_index[track] = index
                     error_sum = 0
+                    errors = []
                 symbol, arrived = loop.step(self.window(track, base, -1))
                 error_sum = min(error_sum + abs(arrived), 0xFFFF)
+                errors.append(arrived)
                 if symbol is not None:
                     self.backward_symbols[track].append((base, symbol))
 

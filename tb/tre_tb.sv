@@ -1222,10 +1222,28 @@ module tre_tb;
   // every time. Nothing can lock, so a trial lasts about DEPTH steps. Reads of STATUS find the smallest
   // offset at which the access is not after the start. The read there falls in the start cycle and still
   // sees IDLE and ARMED. A DEPTH write one cycle after, in and one cycle before the start must give the
-  // old, the old and the new depth.
+  // old, the old and the new depth. Each read trial must also hand off a fixed number of cycles after the rise.
   localparam int MEET_OFFSETS = 24;
   localparam int MEET_DEPTH_OLD = 128;
   localparam int MEET_DEPTH_NEW = 256;
+
+  // Cycles from the speed-OK rise to the handoff of a trial, less its DEPTH steps, when N - 1 is the first
+  // sample of its row. Every sample by which N - 1 lies further into its row saves the sweep one step of
+  // waiting for its first row read. The figures were measured on the RTL, so that any change of the
+  // sequencer's schedule fails here.
+  localparam int MEET_LATENCY_4 = 68;
+  localparam int MEET_LATENCY_8 = 58;
+
+  task automatic check_meet_latency(input int offset, input longint latency);
+    logic [31:0] span;
+    int expected;
+    reg_read(ADDR_LAST_SPAN, span);
+    expected = (lanes == 8 ? MEET_LATENCY_8 : MEET_LATENCY_4)
+               + cycles_per_step * (MEET_DEPTH_OLD - int'(3'(span[2:0] - 3'd1)));
+    if (latency != longint'(expected))
+      fail($sformatf("the start trial at offset %0d with N=%0d handed off %0d cycles after the rise, expected %0d",
+                     offset, span[15:0], latency, expected));
+  endtask
 
   task automatic meet_trial(input int offset, input bit write, output logic [31:0] read_data,
                             output bit new_depth);
@@ -1259,6 +1277,8 @@ module tre_tb;
     srv_speed_ok = 1'b0;
     if (write)
       reg_write(ADDR_DEPTH, 32'(MEET_DEPTH_OLD));
+    else
+      check_meet_latency(offset, result_cycle - rise_cycle);
   endtask
 
   task automatic start_meets_access();
@@ -1551,6 +1571,15 @@ module tre_tb;
       run_turn(index);
   endtask
 
+  // Each turnaround sets LOCK_THRESHOLD to the interval sum of one track at boundary 1, and the next one to that
+  // sum plus one. The track must stay unlocked and then lock, while the other tracks never can.
+  task automatic run_lock_edge();
+    power_on(0, 1'b0);
+    traffic = 1'b1;
+    for (int index = 0; index < turns; index++)
+      run_turn(index);
+  endtask
+
   task automatic run_dr7_start();
     logic [31:0] value;
 
@@ -1623,6 +1652,7 @@ module tre_tb;
       "dr5_same": run_dr5_same();
       "dr7_start": run_dr7_start();
       "wrap": run_wrap();
+      "lock_edge": run_lock_edge();
       default: fail({"unknown test ", test});
     endcase
     quiet_traffic();
