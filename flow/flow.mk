@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/h
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final eco place-report clock-report grt-report ci-place check-floorplan \
+.PHONY: synth floorplan place cts grt route final eco place-report final-picture clock-report grt-report ci-place check-floorplan \
     check-floorplan-bad check-place-bad
 
 synth:
@@ -31,19 +31,23 @@ final:
 	$(ORFS) finish
 
 # TIMING ECO
-# The last slew, capacitance, setup and hold misses are repaired on the routed database of the flow (flow/eco.tcl) in
-# the variant eco, timed on the parasitics that signoff extracts from it; the final report and GDS stages are the
-# flow's own. Sign-off reads the variant eco.
+# The last slew, capacitance, setup and hold misses are repaired on the routed database of the flow (flow/eco.tcl),
+# timed on the parasitics that signoff extracts from it; the final report and GDS stages are the flow's own. Two
+# rounds: eco on the flow's result, eco2 on the parasitics of eco. One round missed setup by 0.29 ns and hold by
+# 0.01 ns where its new wiring came out longer than estimated (run 015). Sign-off reads the variant eco2.
 ECO_FROM_VARIANT ?= base
 ECO_VARIANT ?= eco
 ECO_FROM = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(ECO_VARIANT)
+ECO_FROM_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)
+ECO_DRC = $(firstword $(wildcard $(ECO_FROM_REPORTS)/eco_route_drc.rpt) $(ECO_FROM_REPORTS)/5_route_drc.rpt)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco eco-stages stage-report
+.PHONY: eco eco-stages
 eco:
-	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=$(ECO_FROM_VARIANT) final
-	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk FLOW_VARIANT=base final
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages ECO_FROM_VARIANT=base ECO_VARIANT=eco
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk eco-stages ECO_FROM_VARIANT=eco ECO_VARIANT=eco2
 
 eco-stages: $(ECO_RESULTS)/6_final.gds
 
@@ -55,7 +59,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM)/6_final.odb $(CURDIR)/flow/eco.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl TRE_ECO_START=$(ECO_FROM)/6_final.odb \
 	    TRE_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    TRE_ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	    TRE_ECO_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(ECO_FROM_VARIANT)/5_route_drc.rpt RUN_LOG_NAME_STEM=6_0_eco
+	    TRE_ECO_DRC=$(ECO_DRC) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -69,6 +73,10 @@ place-report: place
 	    RUN_LOG_NAME_STEM=3_timing_shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.py TRE_STAGE_DB=3_place.odb \
 	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/3_place.png RUN_LOG_NAME_STEM=3_picture
+
+final-picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.py TRE_STAGE_DB=6_final.odb \
+	    TRE_PICTURE=$(FLOW_WORK)/reports/ihp-sg13g2/tre/$(FLOW_VARIANT)/6_final.png RUN_LOG_NAME_STEM=6_picture
 
 clock-report: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl TRE_STAGE_DB=4_cts.odb RUN_LOG_NAME_STEM=4_clock
@@ -89,7 +97,7 @@ grt-report: cts
 STAGE_SPEF ?= $(CURDIR)/build/signoff/tre/parasitics/slow_1p08V_125C.spef
 stage-report:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) run \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco2 NUM_CORES=$(NUM_CORES) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl TRE_STAGE_DB=6_final.odb TRE_STAGE_SPEF=$(STAGE_SPEF) \
 	    RUN_LOG_NAME_STEM=6_stage
 

@@ -1,5 +1,5 @@
 # OWN CHECKS
-CHECKS_VARIANT ?= eco
+CHECKS_VARIANT ?= eco2
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2/tre/$(CHECKS_VARIANT)
 CHECKS_WORK = build/checks
 CHECKS_CASES = $(CHECKS_WORK)/cases

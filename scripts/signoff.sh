@@ -32,7 +32,8 @@ fi
 
 check flow make --no-print-directory eco NUM_CORES="$NUM_CORES"
 check signoff signoff run signoff/tre.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre
-check floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco FLOORPLAN_STAGE=6_final.odb
+check stage-report make --no-print-directory stage-report
+check floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco2 FLOORPLAN_STAGE=6_final.odb
 check scan-flush make --no-print-directory scan-flush
 check scan-flush-broken make --no-print-directory scan-flush-broken
 check idle-power make --no-print-directory idle-power

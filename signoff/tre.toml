@@ -2,9 +2,10 @@ include = "signoff/tre.limits.toml"
 design = "design.json"
 patience = 3
 
-# The flow's variant: eco, the timing ECO on the routed database, is signed off; base is the flow's own result.
+# The flow's variant: eco2, the second round of the timing ECO on the routed database, is signed off; base is the
+# flow's own result and eco the first round.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/tre/base/1_2_yosys.v"
