@@ -49,14 +49,30 @@ read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
 eco_slack before
 
 # CLOCK NETS WITH SLOW EDGES
-# A clock net of the tree gets a buffer at the centre of its sinks when the slowest clock edge at a register on it
-# exceeds 0.18 ns at the slow corner, which is about 140 ps at the typical corner where the limit is 150. The tree
-# builder left such nets where a buffer stands far from its sinks: the checkpoint controller's gated registers
-# 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers that it drives
-# directly and through six leaves (265 ps at typical, run 013). Nets that drive other clock buffers come first, so
-# that the leaves below them are judged on the mended edge.
+# A clock net of the tree is mended when the slowest clock edge at a register on it exceeds 0.18 ns at the slow
+# corner, which is about 140 ps at the typical corner where the limit is 150. Its sg13g2_buf_8 driver becomes an
+# sg13g2_buf_16 first, which adds no stage; where that is not enough, a buf_8 at the centre of its sinks repeats
+# the edge. The tree builder left such nets where a buffer stands far from its sinks: the checkpoint controller's
+# gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers
+# (265 ps at typical, run 013). A repeater on every such net, with no resizing, delayed six read-capture registers
+# by 0.26 ns and broke the port skew limit (run 015). Nets that drive other clock buffers come first, so that the
+# leaves below them are judged on the mended edge.
 set slew_limit 0.18
 set micron [$block getDbUnitsPerMicron]
+proc clock_driver {name} {
+    return [expr {[string match clkbuf_* $name] || [string match eco_clkbuf_* $name]}]
+}
+proc worst_register_edge {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+    }
+    return $worst
+}
 set branches {}
 set leaves {}
 foreach net [$block getNets] {
@@ -65,42 +81,57 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm } else { lappend sinks $iterm }
     }
-    if {$driver eq "" || [llength $sinks] == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {$driver eq "" || [llength $sinks] == 0 || ![clock_driver [[$driver getInst] getName]]} continue
     set branch 0
     foreach sink $sinks {
-        if {[string match clkbuf_* [[$sink getInst] getName]]} { set branch 1 }
+        if {[clock_driver [[$sink getInst] getName]]} { set branch 1 }
     }
-    if {$branch} { lappend branches $net } else { lappend leaves $net }
+    if {$branch} { lappend branches [list $net $driver] } else { lappend leaves [list $net $driver] }
 }
+set clock_resized 0
+foreach candidate [concat $branches $leaves] {
+    lassign $candidate net driver
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ne "sg13g2_buf_8"} continue
+    set worst [worst_register_edge $net]
+    if {$worst <= $slew_limit} continue
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts [format "eco: clock net %s, slowest register edge %.3f ns, %.3f ns with %s as buf_16" \
+        [$net getName] $worst [worst_register_edge $net] [$cell getName]]
+    incr clock_resized
+}
+
+# A buffer inserted after a resize stopped with EST-0104, so the parasitics are read again between the two steps.
+estimate_parasitics -placement
+read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
+
 set clock_buffers 0
-foreach net [concat $branches $leaves] {
-    set worst 0.0
+foreach candidate [concat $branches $leaves] {
+    lassign $candidate net driver
+    set worst [worst_register_edge $net]
+    if {$worst <= $slew_limit} continue
+    set name [$net getName]
     set sinks 0
     set sx 0
     set sy 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![$master isBlock]} {
-            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-        }
         lassign [$iterm getAvgXY] ok x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
         incr sinks
     }
-    if {$worst <= $slew_limit} continue
     set x [expr {$sx / $sinks / $micron}]
     set y [expr {$sy / $sinks / $micron}]
-    set name [$net getName]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
         -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"] \
         -location [list $x $y] -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-    puts [format "eco: clock net %s, %d sinks, slowest register edge %.3f ns, buffered at %.1f %.1f" \
+    puts [format "eco: clock net %s, %d sinks, slowest register edge %.3f ns, repeated at %.1f %.1f" \
         $name $sinks $worst $x $y]
     incr clock_buffers
 }
-puts "eco: $clock_buffers clock buffers added"
+puts "eco: $clock_resized clock buffers resized, $clock_buffers added"
 
 # REPAIR
 # Slew and capacitance twice, with margins of 10% and then 20%: one pass left 2 slew and 10 capacitance misses on
