@@ -42,7 +42,8 @@ First review
      - Bytes for the other band cross on serial links, 32 wires each way. The row-M openings are checked by a track
        count before RTL freeze.
      - global route of the trial placement, floorplan notes; runs 003 to 009: with the checkpoint memory under ring 3,
-       one opening of 1,070 um carries 1,162 crossing signals at 37% of its tracks, with no overflow
+       one opening of 1,070 um carries 1,162 crossing signals at 37% of its tracks, with no overflow; at the
+       refixed outline the opening is 1,121 um and global route has no overflow (run 014)
    * - DR-5
      - All lanes lock early at one checkpoint, so eight restores meet one read port in the first forward cycle.
      - medium

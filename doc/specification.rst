@@ -324,17 +324,14 @@ moved in front of their memory's pins after global placement and stay within 100
 the west edge, the replay and handoff outputs leave at the east edge, the servo and register ports and the clocks and
 resets enter on the north edge in the gaps between the row-N memories, and the scan ports are on the south edge.
 
-Signals use Metal1 to Metal5. The core is 2,640 x 1,652 um (1.60 : 1). At LANES = 4 the placed standard cells
-(718,305 um2, run 007) and the memories (1,294,000 um2) fill 46.1% of it. After the clock tree, repair and routing
-the standard cells take 782,832 um2 without fill (run 012, ``scripts/check_floorplan.py`` on the routed database),
-and the core is 47.6% full.
+Signals use Metal1 to Metal5. The core is 2,690 x 1,678 um (1.60 : 1), the outline for 46% utilization at the
+routed area of the first full runs: there the standard cells took 782,832 um2 without fill after the clock tree,
+repair and routing (run 012, ``scripts/check_floorplan.py`` on the routed database), which with the memories'
+1,294,000 um2 called for 4.52 mm2. Built at this outline from a clean checkout (run 014), the placed standard cells
+take 719,834 um2 (44.6%), and the routed ones 789,344 um2 (46.1%) before the timing ECO.
 
-The outline for 46% at the routed area is 2,690 x 1,680 um (1.60 : 1, 4.52 mm2 for 2,076,832 um2 of cells and
-memories). With ring 3 and ring 4 at its ends it leaves one row-M opening of about 1,120 um, 2,335 tracks a layer on
-Metal2 and on Metal4, against 1,162 crossing signals (run 009). The block is built at 2,640 x 1,652 um until the
-outline is changed together with the next full run.
-
-Row M leaves one opening of about 1,070 um between ring 3 and ring 4 (2,231 tracks on Metal2 and on Metal4). The
+Row M leaves one opening of 1,121 um between ring 3 and ring 4 (2,334 tracks on Metal2 and on Metal4; 1,070 um and
+2,231 tracks at the first outline). The
 plan's first floorplan had the checkpoint memory in the middle of row M, which leaves two openings of about 143 um
 with about 300 vertical tracks each; the trial global routes at LANES = 8 counted 604 to 740 signals crossing row M
 against 834 usable tracks there and overflowed over the row-M memories (runs 003 to 005). The plan's fallback, taken

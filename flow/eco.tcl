@@ -51,8 +51,8 @@ eco_slack before
 # CLOCK NETS WITH SLOW EDGES
 # A clock net of the tree is mended when the slowest clock edge at a register on it exceeds 0.18 ns at the slow
 # corner, which is about 140 ps at the typical corner where the limit is 150. Its sg13g2_buf_8 driver becomes an
-# sg13g2_buf_16 first, which adds no stage; where that is not enough, a buf_8 at the centre of its sinks repeats
-# the edge. The tree builder left such nets where a buffer stands far from its sinks: the checkpoint controller's
+# sg13g2_buf_16 first, which adds no stage; where that is not enough, a buf_8 at the centre of the slow registers
+# repeats the edge for them. The tree builder left such nets where a buffer stands far from its sinks: the checkpoint controller's
 # gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers
 # (265 ps at typical, run 013). A repeater on every such net, with no resizing, delayed six read-capture registers
 # by 0.26 ns and broke the port skew limit (run 015). Nets that drive other clock buffers come first, so that the
@@ -106,29 +106,65 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
 
+# Registers at ports keep their clock arrival, since the port budgets count from the tree's mean: the first
+# registers after each input and the last before each output, through any logic.
+set port_registers [dict create]
+set seen [dict create]
+foreach bterm [$block getBTerms] {
+    set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen $outward,[$net getName]]} continue
+        dict set seen $outward,[$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || $outward != ([[$iterm getMTerm] getIoType] eq "OUTPUT")} continue
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] in {D Q}} { dict set port_registers [$inst getName] 1 }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] == $outward && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+            }
+        }
+    }
+}
+puts "eco: [dict size $port_registers] registers at ports"
+
+# The repeater drives only the registers over the limit that are not at ports; the net's other sinks, leaf buffers
+# among them, keep their arrival. A repeater on a whole branch delayed read-capture registers by 0.62 ns and broke
+# the port skew limit (run 016).
 set clock_buffers 0
 foreach candidate [concat $branches $leaves] {
     lassign $candidate net driver
-    set worst [worst_register_edge $net]
-    if {$worst <= $slew_limit} continue
     set name [$net getName]
-    set sinks 0
+    set slow_pins {}
+    set worst 0.0
     set sx 0
     set sy 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $port_registers [$inst getName]]} continue
+        set edge [get_property [get_pins [$iterm getName]] slew_max]
+        if {$edge <= $slew_limit} continue
+        set worst [expr {max($worst, $edge)}]
+        lappend slow_pins [get_pins [$iterm getName]]
         lassign [$iterm getAvgXY] ok x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
-        incr sinks
     }
-    set x [expr {$sx / $sinks / $micron}]
-    set y [expr {$sy / $sinks / $micron}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-        -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"] \
+    if {[llength $slow_pins] == 0} continue
+    set x [expr {$sx / [llength $slow_pins] / $micron}]
+    set y [expr {$sy / [llength $slow_pins] / $micron}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $slow_pins \
         -location [list $x $y] -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-    puts [format "eco: clock net %s, %d sinks, slowest register edge %.3f ns, repeated at %.1f %.1f" \
-        $name $sinks $worst $x $y]
+    puts [format "eco: clock net %s, %d registers with edges up to %.3f ns repeated at %.1f %.1f" \
+        $name [llength $slow_pins] $worst $x $y]
     incr clock_buffers
 }
 puts "eco: $clock_resized clock buffers resized, $clock_buffers added"
@@ -136,8 +172,9 @@ puts "eco: $clock_resized clock buffers resized, $clock_buffers added"
 # REPAIR
 # Slew and capacitance twice, with margins of 10% and then 20%: one pass left 2 slew and 10 capacitance misses on
 # the parasitics of run 012, the second none and one at the limit. Then hold, then setup with hold kept. New and
-# rerouted nets are timed on estimates until signoff extracts again, so setup and hold keep 0.1 ns.
-set setup_margin 0.1
+# rerouted nets are timed on estimates until signoff extracts again. Setup keeps 0.3 ns, since the routed wires of
+# each round came out 0.4 to 0.55 ns worse than their estimates (runs 015, 016); hold keeps 0.1 ns.
+set setup_margin 0.3
 set hold_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_design -slew_margin 20 -cap_margin 20 -verbose

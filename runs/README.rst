@@ -25,6 +25,9 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 011 clock buffers      clock tree   +0.003    0.0        --         --        --     --
 012 buf_8 tree, full   signoff      -1.652    -43.64     -0.133     0         0      784,889
 013 timing ECO         signoff      -0.473    -6.04      -0.125     0         0      796,157
+014 clean checkout     extracted    -0.773    --         -0.142     0         --     --
+015 ECO, estimates     signoff      -0.290    -3.12      -0.011     --        --     --
+016 two ECO rounds     signoff      -0.302    -2.80      met        0         0      810,370
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -32,7 +35,10 @@ timing is signoff's (slack check, worst of both modes; TNS summed over the missi
 deck in signoff, and area is signoff's cell area without fill. After the clock tree, runs 004 and 005 had a func WNS
 of -0.336 and -0.006 ns with hold met at both corners; their records give the figures of every stage.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 012; that command generates it.
+Run 014's figures are those of signoff's parasitics read by the first ECO round (the flow's own database was not
+judged in full), and its global route had no overflow. Run 015 ran only the checks that an ECO moves.
+
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 016; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 

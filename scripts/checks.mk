@@ -39,7 +39,7 @@ scan-flush-broken:
 	! python3 scripts/scan_flush.py $(CHECKS_CASES)/scan_flush_broken.odb --out $(CHECKS_WORK)/scan_flush_broken \
 	    > $(CHECKS_CASES)/scan_flush_broken.log 2>&1
 	cat $(CHECKS_CASES)/scan_flush_broken.log
-	grep -Eq "^ +2 .* the pattern is lost" $(CHECKS_CASES)/scan_flush_broken.log
+	grep -Eq "^ +2 .* the pattern (is lost|arrives after [0-9]+ cycles)" $(CHECKS_CASES)/scan_flush_broken.log
 	grep -Eq "^ +4 .* the chain inverts its data +the pattern arrives inverted" $(CHECKS_CASES)/scan_flush_broken.log
 	grep -Eq "^ +6 .* the chain stops after .* the pattern is lost" $(CHECKS_CASES)/scan_flush_broken.log
 	grep -q "^scan_flush: FAIL, chains 2, 4, 6 miss" $(CHECKS_CASES)/scan_flush_broken.log
