@@ -362,7 +362,7 @@ full-load workload, 60 mA at 1.2 V over the 4.36 mm2 core, a density J of 13.8 m
 * Current density. The 35 TopMetal1 straps across the core share the 60 mA, 1.7 mA each against 33 mA that 2.2 um
   carries at the LEF's 15 mA/um.
 * Measured. Sign-off reads a worst static drop of 0.13% (1.50 mV) on VDD and 0.24% (2.92 mV) on VSS, fed over the TopMetal2
-  pins. The drop is local, at clusters of clock and repair buffers, not along the straps, which the estimates
+  pins (run 012), and 0.16% (1.93 mV) and 0.15% (1.78 mV) at the refixed outline (run 016, 72.5 mW). The drop is local, at clusters of clock and repair buffers, not along the straps, which the estimates
   above put in microvolts.
 
 The width and pitch are kept at 2.2 um and 75.6 um although the power alone would allow a far sparser grid: the
