@@ -47,8 +47,12 @@ Own checks (``scripts/signoff.sh``)::
                    (the pattern arrives after 663 cycles) where the target expected a lost pattern, so the target
                    failed; the target now accepts either message
     idle-power     FAIL, 17.3% of full-load replay (limit 15%)
-    clock-lead     (make clock-lead on the same database, ahead of the script) PASS, every memory leads its registers by 1.731 ns or more, worst mean lead 2.223 ns; no delay
+    idle-power-broken, clock-lead-broken, fourstate, fourstate-broken   pass
+    clock-lead     PASS, every memory leads its registers by 1.731 ns or more, worst mean lead 2.223 ns; no delay
                    cell or hold buffer on a memory input
+    script         9 passed, 3 failed: signoff, scan-flush-broken, idle-power
+
+``make scan-flush-broken`` with the widened message passed on the same database at commit 0f85976.
 
 Diagnosis
 ---------
