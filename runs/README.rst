@@ -28,6 +28,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 014 clean checkout     extracted    -0.773    --         -0.142     0         --     --
 015 ECO, estimates     signoff      -0.290    -3.12      -0.011     --        --     --
 016 two ECO rounds     signoff      -0.302    -2.80      met        0         0      810,370
+017 ECO, port regs     signoff      -0.219    -1.29      met        --        --     --
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -36,7 +37,7 @@ deck in signoff, and area is signoff's cell area without fill. After the clock t
 of -0.336 and -0.006 ns with hold met at both corners; their records give the figures of every stage.
 
 Run 014's figures are those of signoff's parasitics read by the first ECO round (the flow's own database was not
-judged in full), and its global route had no overflow. Run 015 ran only the checks that an ECO moves.
+judged in full), and its global route had no overflow. Runs 015 and 017 ran only the checks that an ECO moves.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 016; that command generates it.
 

@@ -26,7 +26,10 @@ routing, antenna, IR, power, hold and every function check pass. Open are setup 
 on 4 pins and capacitance on 5 pins at slow, the clock slew of 1 register and the port skew of 21 read-capture
 registers, which the first ECO round caused. Each is listed in [signoff/pending](signoff/pending) with its figure
 and cause. RTL freeze is declared at commit 9f0ebef (below). The ECO script has changed since run 016 (repeaters
-for slow registers that are not at ports only, 0.3 ns setup margin), and has not yet run in full.
+for slow registers that are not at ports only, 0.3 ns setup margin). Run 017 is that script's two rounds on run
+014's database, judged by the checks that an ECO moves only: setup -0.219 ns on 17 endpoints, slew passes,
+capacitance on 16 pins at slow, port skew 0.551 ns on 18 registers, the clock slew of 1 register at a port;
+routing and antenna pass. `make signoff` now runs that script; its full sign-off has not run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -61,8 +64,10 @@ What is open, each with its figure:
   slew on 4 pins and capacitance on 5 at slow, the clock slew of one checkpoint register (208.8 ps against 150 at
   typical), and the port skew of 21 read-capture registers (0.945 ns against 0.5 at slow). Each ECO round times its
   new wiring on placement estimates, and the routed wires cost 0.4 to 0.5 ns of setup against them (runs 015,
-  016). The port skew comes from a clock repeater that the first round put on a whole register-file branch; the
-  ECO script now repeats only slow registers that are not at ports, and has not yet run in full.
+  016). The port skew comes from a clock repeater that the first round put on a whole register-file branch. The
+  script of run 017 spares the registers at ports: port skew falls to 0.551 ns on 18 registers and setup to
+  -0.219 ns, while capacitance rises to 16 pins and one read-capture register keeps a 213 ps clock edge. The
+  read-capture registers' clock spread is the tree's own, and mending it means moving their leaf buffers.
 - Idle power is 17.3% of full-load replay (run 016) (limit 15%); three clock trees were tried (run 011), and the ungated
   sequencer, capture and ring write side, which the plan keeps ungated, bound it.
 - DR-9: two leaves of the gated start_fill register group carry 7 registers (limit 6).
