@@ -52,8 +52,8 @@ eco_slack before
 # A clock net of the tree is mended when the slowest clock edge at a register on it exceeds 0.18 ns at the slow
 # corner, which is about 140 ps at the typical corner where the limit is 150. Its sg13g2_buf_8 driver becomes an
 # sg13g2_buf_16 first, which adds no stage; where that is not enough, a buf_8 at the centre of the slow registers
-# repeats the edge for them. The tree builder left such nets where a buffer stands far from its sinks: the checkpoint controller's
-# gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers
+# repeats the edge for them. The tree builder left such nets where a buffer stands far from its sinks: the
+# checkpoint controller's gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers
 # (265 ps at typical, run 013). A repeater on every such net, with no resizing, delayed six read-capture registers
 # by 0.26 ns and broke the port skew limit (run 015). Nets that drive other clock buffers come first, so that the
 # leaves below them are judged on the mended edge.

@@ -1,7 +1,7 @@
 017: two ECO rounds that spare the registers at ports
 ====================================================
 
-The ECO script of commit 8fb5861 (the committed one) in two rounds on run 014's routed database, variants v4a and
+The ECO script of commit 8fb5861 (whose commands the committed one keeps; only comments changed) in two rounds on run 014's routed database, variants v4a and
 v4b, then the sign-off checks that an ECO moves. Against run 016 the clock step traces the 513 registers at ports
 (the first registers after each input and the last before each output, through any logic; signoff counts 518) and
 repeats only slow registers that are not among them, and setup is repaired to a 0.3 ns margin.
