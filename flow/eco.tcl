@@ -53,10 +53,10 @@ eco_slack before
 # corner, which is about 140 ps at the typical corner where the limit is 150. Its sg13g2_buf_8 driver becomes an
 # sg13g2_buf_16 first, which adds no stage; where that is not enough, a buf_8 at the centre of the slow registers
 # repeats the edge for them. The tree builder left such nets where a buffer stands far from its sinks: the
-# checkpoint controller's gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the ring's pending-word registers
-# (265 ps at typical, run 013). A repeater on every such net, with no resizing, delayed six read-capture registers
-# by 0.26 ns and broke the port skew limit (run 015). Nets that drive other clock buffers come first, so that the
-# leaves below them are judged on the mended edge.
+# checkpoint controller's gated registers 1,400 um from their leaf (run 010), and a branch 450 um south of the
+# ring's pending-word registers (265 ps at typical, run 013). A repeater on every such net, with no resizing,
+# delayed six read-capture registers by 0.26 ns and broke the port skew limit (run 015). Nets that drive other
+# clock buffers come first, so that the leaves below them are judged on the mended edge.
 set slew_limit 0.18
 set micron [$block getDbUnitsPerMicron]
 proc clock_driver {name} {
