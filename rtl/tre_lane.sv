@@ -382,6 +382,22 @@ module tre_lane
 
   assign error_scaled = {aligned_error, 10'b0};
 
+  // The gains are held in the sequencer, which is placed away from the lanes, so each lane keeps a copy. The
+  // sequencer loads them at a start and the first error of a pass arrives many cycles later, so the copy's extra
+  // cycle is never seen.
+  logic [3:0] kp_held;
+  logic [3:0] ki_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_held <= '0;
+      ki_held <= '0;
+    end else begin
+      kp_held <= kp;
+      ki_held <= ki;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int tk = 0; tk < TRACKS; tk++) begin
@@ -392,8 +408,8 @@ module tre_lane
     end else begin
       for (int tk = 0; tk < TRACKS; tk++) begin
         if (aligned_valid && aligned_track == 1'(tk) && !flush) begin
-          proportional[tk] <= error_scaled >>> kp;
-          integral[tk] <= error_scaled >>> ki;
+          proportional[tk] <= error_scaled >>> kp_held;
+          integral[tk] <= error_scaled >>> ki_held;
           magnitude[tk] <= aligned_error[9] ? 9'(-aligned_error) : aligned_error[8:0];
         end else begin
           proportional[tk] <= '0;
