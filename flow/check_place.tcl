@@ -5,7 +5,7 @@ if {[info exists ::env(TRE_DATABASE)]} {
 } else {
     read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set failures {}
 

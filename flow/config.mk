@@ -41,6 +41,12 @@ export REMOVE_ABC_BUFFERS = 1
 # The stock metrics take minutes a stage at this size; flow/report_timing.tcl reports what we judge.
 export SKIP_REPORT_METRICS = 1
 
+# PARASITICS
+# Layer resistance and capacitance fitted to sign-off's slow-corner extraction: with the kit's flow settings the
+# global-route timing of run 014 read 0.66 ns better than sign-off on its worst 100 endpoints, and 0.05 ns worse
+# with these (runs/018-correlation.rst).
+export LAYER_PARASITICS_FILE = $(TRE_FLOW)/layer_rc.tcl
+
 # FLOORPLAN
 TRE_CORE_WIDTH ?= 2690
 TRE_CORE_HEIGHT ?= 1680
@@ -62,7 +68,7 @@ export PDN_TCL = $(TRE_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_FLOW)/detail_place.tcl
@@ -72,8 +78,12 @@ include $(TRE_FLOW)/clock_tree.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_FLOW)/repair.tcl
 export TRE_FLOW_SDC = $(TRE_FLOW)/tre_flow.sdc
+# Repair keeps margins for what the estimates miss: on the calibrated parasitics, global-route slack of the worst
+# 100 endpoints spread by 0.22 ns (one standard deviation) around sign-off's; slew and capacitance keep 10%.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING

@@ -10,7 +10,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRE_ECO_START)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -88,11 +88,31 @@ foreach net [$block getNets] {
     }
     if {$branch} { lappend branches [list $net $driver] } else { lappend leaves [list $net $driver] }
 }
+# Registers at ports keep their clock arrival, since the port budgets count from the tree's mean: no clock net
+# above them is changed.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [tre_port_registers]
+puts "eco: [dict size $port_registers] registers at ports"
+proc feeds_port_register {net port_registers} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {[dict exists $port_registers [$inst getName]]} { return 1 }
+        if {[clock_driver [$inst getName]]} {
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [feeds_port_register [$output getNet] $port_registers]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 set clock_resized 0
 foreach candidate [concat $branches $leaves] {
     lassign $candidate net driver
     set cell [$driver getInst]
     if {[[$cell getMaster] getName] ne "sg13g2_buf_8"} continue
+    if {[feeds_port_register $net $port_registers]} continue
     set worst [worst_register_edge $net]
     if {$worst <= $slew_limit} continue
     $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
@@ -105,34 +125,6 @@ foreach candidate [concat $branches $leaves] {
 estimate_parasitics -placement
 read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
-
-# Registers at ports keep their clock arrival, since the port budgets count from the tree's mean: the first
-# registers after each input and the last before each output, through any logic.
-set port_registers [dict create]
-set seen [dict create]
-foreach bterm [$block getBTerms] {
-    set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
-    set nets [list [$bterm getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen $outward,[$net getName]]} continue
-        dict set seen $outward,[$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || $outward != ([[$iterm getMTerm] getIoType] eq "OUTPUT")} continue
-            if {[$master isSequential]} {
-                if {[[$iterm getMTerm] getName] in {D Q}} { dict set port_registers [$inst getName] 1 }
-                continue
-            }
-            foreach other [$inst getITerms] {
-                if {[$other isInputSignal] == $outward && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-            }
-        }
-    }
-}
-puts "eco: [dict size $port_registers] registers at ports"
 
 # The repeater drives only the registers over the limit that are not at ports; the net's other sinks, leaf buffers
 # among them, keep their arrival. A repeater on a whole branch delayed read-capture registers by 0.62 ns and broke

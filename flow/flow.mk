@@ -152,3 +152,34 @@ place-bad:
 	grep -q "unconstrained endpoint" $(FLOW_WORK)/cases/place_bad.log
 	grep -q "is not on a POWER net" $(FLOW_WORK)/cases/place_bad.log
 	@echo "placement checks failed on the spoiled database, as they must"
+
+# PORT REGISTER CLOCK AND LEAF FANOUT
+# Spread of the registers at ports around the mean clock arrival, clock edges and leaf fanout; on the final database
+# with sign-off's slow parasitics by default, or on any stage with the flow's estimates (PORT_CLOCK_SPEF empty).
+PORT_CLOCK_VARIANT ?= eco2
+PORT_CLOCK_DB ?= $(FLOW_WORK)/results/ihp-sg13g2/tre/$(PORT_CLOCK_VARIANT)/6_final.odb
+PORT_CLOCK_SPEF ?= $(CURDIR)/build/signoff/tre/parasitics/slow_1p08V_125C.spef
+PORT_CLOCK_LOG = $(CURDIR)/build/checks/port_clock
+.PHONY: port-clock port-clock-broken
+port-clock:
+	@test -f $(PORT_CLOCK_DB) || { echo "port-clock: no database $(PORT_CLOCK_DB)"; exit 1; }
+	@test -z "$(PORT_CLOCK_SPEF)" || test -f $(PORT_CLOCK_SPEF) || { echo "port-clock: no $(PORT_CLOCK_SPEF)"; exit 1; }
+	mkdir -p $(PORT_CLOCK_LOG)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_port_clock.tcl TRE_DATABASE=$(PORT_CLOCK_DB) \
+	    TRE_SPEF=$(PORT_CLOCK_SPEF) RUN_LOG_NAME_STEM=port_clock > $(PORT_CLOCK_LOG)/port_clock.log 2>&1; \
+	    status=$$?; grep -E "^(port registers|clock edges|clock leaves|port_clock|leaf_fanout):" \
+	    $(PORT_CLOCK_LOG)/port_clock.log; [ $$status -eq 0 ] && grep -q "^port_clock: PASS" $(PORT_CLOCK_LOG)/port_clock.log \
+	    && grep -q "^leaf_fanout: PASS" $(PORT_CLOCK_LOG)/port_clock.log
+
+# Both checks must fail on a copy with a delayed port register and a crowded leaf.
+port-clock-broken:
+	@test -f $(PORT_CLOCK_DB) || { echo "port-clock-broken: no database $(PORT_CLOCK_DB)"; exit 1; }
+	mkdir -p $(PORT_CLOCK_LOG)
+	TRE_DESIGN=$(PORT_CLOCK_DB) TRE_BROKEN=$(PORT_CLOCK_LOG)/broken.odb \
+	    openroad -exit -no_init -threads 4 tests/cases/port_clock_broken.tcl > $(PORT_CLOCK_LOG)/spoil.log 2>&1
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_port_clock.tcl TRE_DATABASE=$(PORT_CLOCK_LOG)/broken.odb \
+	    TRE_SPEF= RUN_LOG_NAME_STEM=port_clock_broken > $(PORT_CLOCK_LOG)/broken.log 2>&1
+	grep -E "^(port_clock|leaf_fanout):" $(PORT_CLOCK_LOG)/broken.log
+	grep -q "^port_clock: FAIL" $(PORT_CLOCK_LOG)/broken.log
+	grep -q "^leaf_fanout: FAIL" $(PORT_CLOCK_LOG)/broken.log
+	@echo "port-clock-broken: both checks failed on the spoiled copy, as they must"

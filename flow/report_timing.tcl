@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TRE_STAGE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set mode [expr {[info exists ::env(TRE_MODE)] ? $::env(TRE_MODE) : "func"}]
 set built [regexp {^[4-6]_} $::env(TRE_STAGE_DB)]

@@ -40,6 +40,8 @@ check idle-power make --no-print-directory idle-power
 check idle-power-broken make --no-print-directory idle-power-broken
 check clock-lead make --no-print-directory clock-lead
 check clock-lead-broken make --no-print-directory clock-lead-broken
+check port-clock make --no-print-directory port-clock
+check port-clock-broken make --no-print-directory port-clock-broken
 check fourstate make --no-print-directory fourstate
 check fourstate-broken make --no-print-directory fourstate-broken
 
