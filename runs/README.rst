@@ -29,6 +29,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 015 ECO, estimates     signoff      -0.290    -3.12      -0.011     --        --     --
 016 two ECO rounds     signoff      -0.302    -2.80      met        0         0      810,370
 017 ECO, port regs     signoff      -0.219    -1.29      met        --        --     --
+018 RC correlation     global route -0.801    --         --         --        --     --
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
