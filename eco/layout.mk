@@ -1,0 +1,51 @@
+# FUNCTIONAL ECOS ON THE ROUTED DATABASE
+# Each ECO synthesizes its patched RTL with the flow's own synthesis in a variant of its own, imports the changed
+# registers' input cones into the routed database (eco/layout/cones.py builds the patch, eco/layout/functional.tcl
+# places and routes it), and hands the result to the flow's final report and GDS stages. ECO A starts from the
+# signed-off timing ECO, ECO B from ECO A.
+ECO_BASE_VARIANT ?= eco2
+ECO_RTL_HOME ?= $(CURDIR)/build/eco_rtl
+ECO_THREADS ?= 4
+ECO_HOME = $(FLOW_WORK)/results/ihp-sg13g2/tre
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ECO_THREADS)
+ECO_SCRIPTS = $(CURDIR)/eco/layout/functional.tcl $(CURDIR)/eco/layout/cones.py
+
+# The design's source list with each file taken from a patched copy of the RTL.
+eco_rtl_files = $(shell python3 -c 'import json, sys; \
+    print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' $(1))
+
+.PHONY: eco-a eco-ab eco-a-synth eco-ab-synth
+eco-a: $(ECO_HOME)/eco_a/6_final.gds
+eco-ab: $(ECO_HOME)/eco_ab/6_final.gds
+eco-a-synth: $(ECO_HOME)/eco_a_synth/1_2_yosys.v
+eco-ab-synth: $(ECO_HOME)/eco_ab_synth/1_2_yosys.v
+
+# SYNTHESIS OF THE PATCHED RTL
+ECO_A_RTL = $(call eco_rtl_files,$(ECO_RTL_HOME)/a)
+ECO_AB_RTL = $(call eco_rtl_files,$(ECO_RTL_HOME)/ab)
+$(ECO_HOME)/eco_a_synth/1_2_yosys.v: $(ECO_A_RTL)
+	$(ECO_ORFS) FLOW_VARIANT=eco_a_synth TRE_RTL_FILES="$(ECO_A_RTL)" synth
+$(ECO_HOME)/eco_ab_synth/1_2_yosys.v: $(ECO_AB_RTL)
+	$(ECO_ORFS) FLOW_VARIANT=eco_ab_synth TRE_RTL_FILES="$(ECO_AB_RTL)" synth
+
+# LAYOUT
+# $(1) variant, $(2) start variant, $(3) netlist, $(4) script
+define eco_layout
+$(ECO_HOME)/$(1)/6_1_fill.odb: $(ECO_HOME)/$(2)/6_final.odb $(3) $(4) $(ECO_SCRIPTS)
+	mkdir -p $(ECO_HOME)/$(1)
+	cp $(ECO_HOME)/$(2)/5_route.sdc $(ECO_HOME)/$(1)/5_route.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(4) TRE_ECO_START=$(ECO_HOME)/$(2)/6_final.odb \
+	    TRE_ECO_NETLIST=$(3) TRE_ECO_LIBERTY=$(ECO_LIBERTY) TRE_ECO_CONES=$(CURDIR)/eco/layout/cones.py \
+	    RUN_LOG_NAME_STEM=6_0_$(1)
+	test -f $$@
+
+$(ECO_HOME)/$(1)/6_final.gds: $(ECO_HOME)/$(1)/6_1_fill.odb
+	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds elapsed
+endef
+
+ECO_A_NETLIST ?= $(ECO_HOME)/eco_a_synth/1_2_yosys.v
+ECO_AB_NETLIST ?= $(ECO_HOME)/eco_ab_synth/1_2_yosys.v
+$(eval $(call eco_layout,eco_a,$(ECO_BASE_VARIANT),$(ECO_A_NETLIST),$(CURDIR)/eco/layout/eco_a.tcl))
+$(eval $(call eco_layout,eco_ab,eco_a,$(ECO_AB_NETLIST),$(CURDIR)/eco/layout/eco_b.tcl))
