@@ -13,6 +13,7 @@ $(error scripts/keep_dates.py: $(KEEP_DATES))
 endif
 
 include flow/flow.mk
+include flow/views.mk
 -include model/model.mk
 include scripts/checks.mk
 
