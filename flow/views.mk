@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# The routed revision is only read; every view and check result is written under build/views.
+# The routed revision is only read. Every view and check result is written under build/views.
 VIEW_VARIANT ?= eco2
 VIEW_SIGNOFF ?= signoff/tre.toml
 VIEW_SOURCE = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(VIEW_VARIANT)
@@ -21,7 +21,7 @@ OPENROAD_VIEW = openroad -no_init -no_splash -threads 4 -exit
 views: views-gds views-lef views-netlist views-pins views-spef views-sdc views-lib
 
 # LIBRARIES BY CORNER
-# Slow and fast take the flow's fixed copies of the memory views (flow/hooks.mk); typical gets its own copy here.
+# Slow and fast take the flow's fixed copies of the memory views (flow/hooks.mk), and typical gets its own copy here.
 VIEW_MEMORY_COPIES = $(CURDIR)/build/views/memory
 VIEW_LIBS_slow_1p08V_125C = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach memory,$(VIEW_MEMORIES),$(FLOW_WORK)/views/$(memory)_slow_1p08V_125C.lib)
@@ -32,7 +32,7 @@ VIEW_LIBS_fast_1p32V_m40C = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 VIEW_LEFS = $(VIEW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(VIEW_MEMORIES),$(VIEW_PLATFORM)/lef/$(memory).lef)
 
 $(FLOW_WORK)/views/%.lib:
-	@echo "views: $@ is missing; the flow writes it (flow/hooks.mk)"
+	@echo "views: $@ is missing, the flow writes it (flow/hooks.mk)"
 	@exit 1
 
 $(VIEW_MEMORY_COPIES)/%.lib: $(VIEW_PLATFORM)/lib/%.lib
@@ -97,7 +97,7 @@ $(VIEW_DIR)/sdc/tre_%.sdc: $(VIEW_DIR)/source.txt constraints/tre_%.sdc constrai
 	grep "^constraints:" $(VIEW_DIR)/logs/sdc_$*.log
 
 # Timing models leave out the port drivers and loads, which the top brings. The check times the flat block and the
-# model alike from the clock ports, without derates, and the flat block once more with them.
+# model alike from the clock ports, without derates and once more with them.
 $(VIEW_DIR)/work/tre_func_model.sdc: constraints/tre_common.sdc flow/views/view_sdc.py
 	python3 flow/views/view_sdc.py func $@ --no-driver --no-load
 
@@ -111,7 +111,8 @@ $(VIEW_DIR)/check/tre_top.v: $(VIEW_DIR)/pins/tre_pins.csv flow/views/model_top.
 	python3 flow/views/model_top.py $< $@
 
 # TIMING MODELS AND THEIR CHECK BY CORNER
-VIEW_CHECK_SESSION = TRE_VIEW_PLATFORM=$(VIEW_PLATFORM) TRE_VIEW_SDC=$(VIEW_DIR)/check/tre_func_ports.sdc
+VIEW_CHECK_SESSION = TRE_VIEW_PLATFORM=$(VIEW_PLATFORM) TRE_VIEW_SDC=$(VIEW_DIR)/check/tre_func_ports.sdc \
+    TRE_VIEW_DERATES=$(VIEW_DIR)/check/derates.sdc
 views-lib: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lib/tre_$(corner).lib)
 
 define VIEW_CORNER
@@ -129,12 +130,12 @@ $(VIEW_DIR)/check/flat_$(1).tsv: $(VIEW_DIR)/netlist/tre.v $(VIEW_DIR)/spef/tre_
     $(VIEW_DIR)/check/tre_func_ports.sdc $(VIEW_DIR)/check/derates.sdc flow/views/port_timing.tcl $(VIEW_LIBS_$(1))
 	$(VIEW_CHECK_SESSION) TRE_VIEW_ROLE=flat TRE_VIEW_CORNER=$(1) TRE_VIEW_LEFS="$(VIEW_LEFS)" \
 	    TRE_VIEW_LIBS="$(VIEW_LIBS_$(1))" TRE_VIEW_NETLIST=$(VIEW_DIR)/netlist/tre.v TRE_VIEW_TOP=tre \
-	    TRE_VIEW_SPEF=$(VIEW_DIR)/spef/tre_$(1).spef TRE_VIEW_DERATES=$(VIEW_DIR)/check/derates.sdc \
+	    TRE_VIEW_SPEF=$(VIEW_DIR)/spef/tre_$(1).spef \
 	    TRE_VIEW_OUT=$$@ $(OPENROAD_VIEW) flow/views/port_timing.tcl > $(VIEW_DIR)/logs/flat_$(1).log 2>&1 \
 	    || { tail -5 $(VIEW_DIR)/logs/flat_$(1).log; rm -f $$@; exit 1; }
 
 $(VIEW_DIR)/check/model_$(1).tsv: $(VIEW_DIR)/lib/tre_$(1).lib $(VIEW_DIR)/lef/tre.lef $(VIEW_DIR)/check/tre_top.v \
-    $(VIEW_DIR)/check/tre_func_ports.sdc flow/views/port_timing.tcl
+    $(VIEW_DIR)/check/tre_func_ports.sdc $(VIEW_DIR)/check/derates.sdc flow/views/port_timing.tcl
 	$(VIEW_CHECK_SESSION) TRE_VIEW_ROLE=model TRE_VIEW_CORNER=$(1) TRE_VIEW_LEFS=$(VIEW_DIR)/lef/tre.lef \
 	    TRE_VIEW_LIBS=$(VIEW_DIR)/lib/tre_$(1).lib TRE_VIEW_NETLIST=$(VIEW_DIR)/check/tre_top.v TRE_VIEW_TOP=tre_top \
 	    TRE_VIEW_OUT=$$@ $(OPENROAD_VIEW) flow/views/port_timing.tcl > $(VIEW_DIR)/logs/model_top_$(1).log 2>&1 \
@@ -174,7 +175,8 @@ views-check: $(VIEW_DIR)/check/gds.log $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/
 VIEW_BROKEN = $(VIEW_DIR)/broken
 VIEW_BROKEN_FLAT = $(VIEW_DIR)/check/flat_slow_1p08V_125C.tsv
 views-check-broken: $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib $(VIEW_BROKEN_FLAT) $(VIEW_DIR)/check/tre_top.v \
-    $(VIEW_DIR)/check/tre_func_ports.sdc $(VIEW_DIR)/lef/tre.lef $(VIEW_DIR)/check/model_slow_1p08V_125C.tsv
+    $(VIEW_DIR)/check/tre_func_ports.sdc $(VIEW_DIR)/check/derates.sdc $(VIEW_DIR)/lef/tre.lef \
+    $(VIEW_DIR)/check/model_slow_1p08V_125C.tsv
 	mkdir -p $(VIEW_BROKEN)
 	python3 tests/cases/views_broken.py $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib $(VIEW_BROKEN)/tre_slow_1p08V_125C.lib
 	$(VIEW_CHECK_SESSION) TRE_VIEW_ROLE=model TRE_VIEW_CORNER=slow_1p08V_125C TRE_VIEW_LEFS=$(VIEW_DIR)/lef/tre.lef \

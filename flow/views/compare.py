@@ -11,7 +11,7 @@ SHOWN = ["smp_valid", "smp_data[0]", "srv_speed_ok", "srv_speed[15]", "reg_req",
          "rpl_data[63]", "hnd_valid[7]", "hnd_phase[127]", "hnd_lag[0]", "reg_ack", "reg_rdata[0]", "scan_out[0]"]
 
 # Each reset is bounded by set_max_delay -ignore_clock_latency in the block. A model has no such bound, only a
-# recovery arc that holds the clock latency, so the top keeps the bound itself and these arcs are not compared.
+# setup arc that counts the clock insertion, so the top keeps the bound itself and these arcs are not compared.
 EXEMPT = {("rst_n", "setup"), ("reg_rst_n", "setup")}
 
 
@@ -56,40 +56,49 @@ def compare(corner, flat_path, model_path, tolerance, report, inputs):
         corners = {row[0] for row in rows.values()}
         if corners != {corner}:
             raise ReadError(f"{path}: corners {sorted(corners)}, expected {corner}")
+        for (port, check), (_, slack, derated) in rows.items():
+            if (slack is None) != (derated is None):
+                raise ReadError(f"{path}: {port} {check} is timed only with or only without derates")
     if set(flat) != set(model):
         only = sorted(set(flat) ^ set(model))
         raise ReadError(f"{corner}: the flat block and the model differ in their ports, such as {only[0]}")
 
     failures = []
-    worst = (0.0, None)
+    largest = {"nominal": (0.0, None), "derated": (0.0, None)}
     compared = 0
-    ocv = {}
+    margin = {}
     print(f"{corner}: flat block with its parasitics against the timing model, tolerance {tolerance:.0f} ps")
-    print(f"  {'port':<16} {'check':<6} {'flat ns':>9} {'model ns':>9} {'diff ps':>8}")
+    print(f"  {'port':<16} {'check':<6} {'flat ns':>9} {'model ns':>9} {'diff ps':>8} {'derated':>8}")
     for key in sorted(flat):
         port, check = key
-        _, flat_slack, derated = flat[key]
-        model_slack = model[key][1]
+        _, flat_slack, flat_derated = flat[key]
+        _, model_slack, model_derated = model[key]
+        nominal = derated = None
         if key in EXEMPT:
-            verdict, difference = "EXEMPT", None
+            verdict = "EXEMPT"
         elif flat_slack is None and model_slack is None:
-            verdict, difference = "UNTIMED", None
+            verdict = "UNTIMED"
         elif flat_slack is None or model_slack is None:
-            verdict, difference = "FAIL", None
+            verdict = "FAIL"
         else:
-            difference = (model_slack - flat_slack) * 1000.0
             compared += 1
-            verdict = "PASS" if abs(difference) <= tolerance else "FAIL"
-            if abs(difference) > abs(worst[0]):
-                worst = (difference, key)
-            if derated is not None:
-                side = "inputs" if port in inputs else "outputs"
-                loss = (flat_slack - derated) * 1000.0
-                ocv[(side, check)] = max(ocv.get((side, check), 0.0), loss)
-        shown = "-" if difference is None else f"{difference:+.1f}"
+            nominal = (model_slack - flat_slack) * 1000.0
+            differences = {"nominal": nominal}
+            # Derates reach only the model's clock-to-output arcs, so inputs are compared without them.
+            if port in inputs:
+                margin[check] = max(margin.get(check, 0.0), (model_derated - flat_derated) * 1000.0)
+            else:
+                derated = (model_derated - flat_derated) * 1000.0
+                differences["derated"] = derated
+            verdict = "PASS" if all(abs(value) <= tolerance for value in differences.values()) else "FAIL"
+            for kind, value in differences.items():
+                if abs(value) > abs(largest[kind][0]):
+                    largest[kind] = (value, key)
         flat_text = "none" if flat_slack is None else f"{flat_slack:.4f}"
         model_text = "none" if model_slack is None else f"{model_slack:.4f}"
-        line = f"  {port:<16} {check:<6} {flat_text:>9} {model_text:>9} {shown:>8}  {verdict}"
+        nominal_text = "-" if nominal is None else f"{nominal:+.1f}"
+        derated_text = "-" if derated is None else f"{derated:+.1f}"
+        line = f"  {port:<16} {check:<6} {flat_text:>9} {model_text:>9} {nominal_text:>8} {derated_text:>8}  {verdict}"
         report.write(f"{corner}{line}\n")
         if port in SHOWN or verdict == "FAIL":
             print(line)
@@ -98,12 +107,13 @@ def compare(corner, flat_path, model_path, tolerance, report, inputs):
 
     if not compared:
         raise ReadError(f"{corner}: no arc was timed in both")
-    where = "" if worst[1] is None else f" ({worst[1][0]} {worst[1][1]})"
-    print(f"  {compared} arcs compared, {len(failures)} outside {tolerance:.0f} ps, largest difference "
-          f"{worst[0]:+.1f} ps{where}")
-    for (side, check), loss in sorted(ocv.items()):
-        print(f"  derates of the sign-off take up to {loss:.0f} ps of {check} slack from the {side}, "
-              f"which the model leaves out")
+    print(f"  {compared} arcs compared, {len(failures)} outside {tolerance:.0f} ps")
+    for kind, (value, key) in largest.items():
+        where = "" if key is None else f" ({key[0]} {key[1]})"
+        scope = "without derates" if kind == "nominal" else "with derates, outputs"
+        print(f"  largest difference {scope}: {value:+.1f} ps{where}")
+    for check, value in sorted(margin.items()):
+        print(f"  with derates the model's inputs show up to {value:.0f} ps more {check} slack than the flat block")
     return failures
 
 

@@ -17,7 +17,7 @@ report_wns
 report_worst_slack -min
 
 # MODEL
-# The tree's own insertion delay goes into the arcs; the top supplies the source latency.
+# The tree's own insertion delay goes into the arcs, and the top supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tre_$corner -cell_name tre $::env(TRE_VIEW_LIB)
 puts "timing model: $::env(TRE_VIEW_LIB)"

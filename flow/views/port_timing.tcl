@@ -77,19 +77,17 @@ proc port_slacks {} {
 }
 set nominal [port_slacks]
 
-# The flat block is timed once more with the derates of its sign-off, to show what the model leaves out.
-set derated {}
-if {$role eq "flat"} {
-    source $::env(TRE_VIEW_DERATES)
-    set derated [port_slacks]
-}
+# Both are timed once more with the derates of the block's sign-off. On the model they reach only the
+# clock-to-output arcs, so the inputs show what the model leaves out.
+source $::env(TRE_VIEW_DERATES)
+set derated [port_slacks]
 
 set handle [open $::env(TRE_VIEW_OUT) w]
 puts $handle "corner\tport\tcheck\tslack_ns\tderated_slack_ns\tother_end"
 dict for {port checks} $nominal {
     dict for {check result} $checks {
         lassign $result slack other
-        set with_derates [expr {$role eq "flat" ? [lindex [dict get $derated $port $check] 0] : "-"}]
+        set with_derates [lindex [dict get $derated $port $check] 0]
         puts $handle "$corner\t$port\t$check\t$slack\t$with_derates\t$other"
     }
 }
