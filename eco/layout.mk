@@ -12,9 +12,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/fl
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ECO_THREADS)
 ECO_SCRIPTS = $(CURDIR)/eco/layout/functional.tcl $(CURDIR)/eco/layout/cones.py
 
-# The design's source list with each file taken from a patched copy of the RTL.
-eco_rtl_files = $(shell python3 -c 'import json, sys; \
-    print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' $(1))
+# The design's source list with each file taken from a patched copy of the RTL; the copy's own list once it exists.
+eco_rtl_files = $(shell python3 -c 'import json, os, sys; \
+    listing = os.path.join(sys.argv[1], "design.json"); \
+    listing = listing if os.path.exists(listing) else "design.json"; \
+    print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(listing))["files"]))' $(1))
 
 .PHONY: eco-a eco-ab eco-a-synth eco-ab-synth
 eco-a: $(ECO_HOME)/eco_a/6_final.gds

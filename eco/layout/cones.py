@@ -11,8 +11,12 @@ import sys
 SEQUENTIAL_GROUPS = re.compile(r"^\s*(ff|latch|statetable|clock_gating_integrated_cell)\b")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 SCAN_FLOP = "sg13g2_sdfrbp_1"
+PLAIN_FLOP = "sg13g2_dfrbp_1"
+INVERTER = "sg13g2_inv_1"
 HOLD_CELL = re.compile(r"^sg13g2_dlygate")
 CLOCK_LEAF_LIMIT = 8
+CLOCK_LEAF_TARGET = 6
+CLOCK_LEAF_REACH = 300.0
 
 
 class PatchError(Exception):
@@ -781,9 +785,19 @@ class Patch:
             return ("base", key)
         if key in self.materialized:
             return self.materialized[key]
-        match = self.functional_match(key)
+        match = self.functional_match(key, False)
         if match is not None:
             self.materialized[key] = ("base", match)
+            return self.materialized[key]
+        match = self.functional_match(key, True)
+        if match is not None:
+            name = f"{self.prefix}_inverter_{len(self.created)}"
+            net = f"{name}_Y"
+            self.created[name] = INVERTER
+            self.created_nets.append(net)
+            self.connections.append((name, "Y", net))
+            self.inputs_of[name] = [("A", ("base", match))]
+            self.materialized[key] = ("net", net)
             return self.materialized[key]
         node = self.keys.nodes[key]
         if node[0] == "const":
@@ -835,21 +849,23 @@ class Patch:
     # A new gate whose function a database net already has, on the same leaves, is not built: the net is used.
     # Equal values on every leaf assignment prove it where the leaves are few; elsewhere equal random patterns and
     # equal leaves are taken as enough, and the equivalence check of sign-off decides.
-    def functional_match(self, key):
+    def functional_match(self, key, inverted):
         if not self.reuse_by_function or self.keys.nodes[key][0] not in ("gate", "not") or self.novel(key):
             return None
         if not hasattr(self, "by_signature"):
             self.by_signature = {}
             for base_key in sorted(self.nets_of_key):
                 self.by_signature.setdefault(self.signatures.of(base_key), base_key)
-        match = self.by_signature.get(self.signatures.of(key))
+        mask = (1 << self.signatures.patterns) - 1
+        signature = self.signatures.of(key)
+        match = self.by_signature.get(mask & ~signature if inverted else signature)
         if match is None:
             return None
         limit = 256
         leaves = support(self.keys, [key], limit)
         if len(leaves) > limit or leaves != support(self.keys, [match], limit):
             return None
-        equal, proved = self.signatures.same_function(key, match)
+        equal, proved = self.signatures.same_function(key, self.keys.negate(match) if inverted else match)
         if not equal:
             return None
         self.function_reuses.append(proved)
@@ -857,6 +873,8 @@ class Patch:
 
     def register_instance(self, new_inst):
         name = database_name(new_inst)
+        if self.new.masters[new_inst] != PLAIN_FLOP:
+            raise PatchError(f"new register {new_inst} is a {self.new.masters[new_inst]}, which has no scan twin here")
         if name not in self.created:
             self.created[name] = SCAN_FLOP
             self.new_registers.append(name)
@@ -978,12 +996,20 @@ class Patch:
         waiting = sum(1 for other in self.new_registers[self.new_registers.index(inst):]
                       if self.new_keys[self.new.pins[self.register_source[other]]["CLK"]] == clock_key)
         leaf = self.leaf_of_clock.get(clock_key)
+        # A leaf that stays within the tree's own fanout of 6 is taken where one is near, else one within the kit's
+        # limit of 8.
         if leaf is None or sinks_after(leaf, 1) > CLOCK_LEAF_LIMIT:
-            room = [net for net in leaves if sinks_after(net, waiting) <= CLOCK_LEAF_LIMIT]
-            room = room or [net for net in leaves if sinks_after(net, 1) <= CLOCK_LEAF_LIMIT]
-            if not room:
+            leaf = None
+            for limit, count in ((CLOCK_LEAF_TARGET, waiting), (CLOCK_LEAF_LIMIT, waiting), (CLOCK_LEAF_LIMIT, 1)):
+                room = [net for net in leaves if sinks_after(net, count) <= limit]
+                if not room:
+                    continue
+                nearest = min(room, key=lambda net: math.dist(centre(net), near))
+                if limit == CLOCK_LEAF_LIMIT or math.dist(centre(nearest), near) <= CLOCK_LEAF_REACH:
+                    leaf = nearest
+                    break
+            if leaf is None:
                 raise PatchError(f"no clock leaf of {self.keys.nodes[clock_key]} has room for {inst}")
-            leaf = min(room, key=lambda net: math.dist(centre(net), near))
             self.leaf_of_clock[clock_key] = leaf
         self.leaf_added[leaf] = self.leaf_added.get(leaf, 0) + 1
         self.connections.append((inst, "CLK", leaf))
