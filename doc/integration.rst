@@ -12,9 +12,9 @@ Views
 
 ``make views`` builds the views of one routed revision into ``build/views/REVISION/``, and ``make views-check``
 reads them back. The revision is a variable, ``VIEW_VARIANT``, which defaults to ``eco2``, the revision that sign-off
-judges. A later revision takes the same targets, for example ``make views views-check VIEW_VARIANT=eco_ab
-VIEW_SIGNOFF=signoff/tre_eco.toml``, where ``VIEW_SIGNOFF`` names the sign-off configuration that extracts its
-parasitics. The routed database is only read.
+judges. A later revision takes the same targets, for example ``make views views-check VIEW_VARIANT=eco_ab``.
+``VIEW_SIGNOFF`` names the sign-off configuration whose extraction gives the parasitics, ``signoff/tre.toml`` unless
+the revision has its own. The routed database is only read.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,8 @@ parasitics. The routed database is only read.
      - the committed constraints of each mode, resolved at the slow corner and written by ``write_sdc``
    * - timing models
      - ``lib/tre_slow_1p08V_125C.lib``, ``lib/tre_typ_1p20V_25C.lib``, ``lib/tre_fast_1p32V_m40C.lib``
-     - ``write_timing_model``, one corner a session, functional mode (``flow/views/model.tcl``)
+     - ``write_timing_model``, one corner a session, functional mode (``flow/views/model.tcl``), with ``VDD`` and
+       ``VSS`` rewritten as supply pins (``flow/views/model_supplies.py``)
 
 Each timing model is written from the final database with its own corner's parasitics and cells:
 
@@ -69,7 +70,9 @@ Each timing model is written from the final database with its own corner's paras
      - min RC
 
 The memory views are the flow's copies with the output capacitance limit read as 0.064 pF, as the flow's
-configuration (``flow/config.mk``) explains. We write one corner a session because with several corners loaded the fast model takes the
+configuration (``flow/config.mk``) explains. ``write_timing_model`` lists ``VDD`` and ``VSS`` as signal inputs,
+which a chip's synthesis could tie to a constant, so each model declares them as supply pins at its corner's
+voltage. We write one corner a session because with several corners loaded the fast model takes the
 slow corner's clock-to-output. The models are written without the ports' driving cells and loads, because
 ``write_timing_model`` counts a driver into every input arc and adds the top's load to any load set in the session.
 
@@ -341,8 +344,9 @@ tool error or a port that one side times and the other does not fails the check.
      - pass
    * - abstract and models
      - reads the abstract and each model in a top, checks that every abstract pin is a model port of the same
-       direction, and that ``VDD`` and ``VSS`` are on TopMetal2
-     - pass, 22 ``VDD`` and 23 ``VSS`` straps
+       direction, that ``VDD`` and ``VSS`` are on TopMetal2 alone, and that every model has exactly the pins of the
+       pin order
+     - pass, 531 signal pins, 22 ``VDD`` and 23 ``VSS`` straps
    * - model timing
      - compares the model with the flat block at every port and corner, as above
      - pass, at most 6.6 ps apart
@@ -352,5 +356,6 @@ tool error or a port that one side times and the other does not fails the check.
 (``tests/cases/views_broken.py``), on a table with a cut line, and on a missing table. It did, with the four
 spoiled arcs 100 to 405 ps off.
 
-On this machine ``make views`` took about 9 minutes for ``eco2``, most of it in sign-off's extraction (4 minutes)
-and the three model sessions (2.5 minutes), and ``make views-check`` another 4.5 minutes.
+From an empty folder on this machine, ``make views`` took about 8 minutes for ``eco2``, most of it in sign-off's
+extraction (4 minutes), the three model sessions (2 minutes) and the two constraint sessions (1.5 minutes), and
+``make views-check`` another 4.5 minutes.

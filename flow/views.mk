@@ -117,12 +117,13 @@ views-lib: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lib/tre_$(corner).lib)
 
 define VIEW_CORNER
 $(VIEW_DIR)/lib/tre_$(1).lib: $(VIEW_DIR)/source.txt $(VIEW_DIR)/work/tre_func_model.sdc \
-    $(VIEW_DIR)/spef/tre_$(1).spef flow/views/model.tcl $(VIEW_LIBS_$(1))
+    $(VIEW_DIR)/spef/tre_$(1).spef flow/views/model.tcl flow/views/model_supplies.py $(VIEW_LIBS_$(1))
 	mkdir -p $$(dir $$@)
 	TRE_VIEW_CORNER=$(1) TRE_VIEW_LIBS="$(VIEW_LIBS_$(1))" TRE_VIEW_DATABASE=$(VIEW_SOURCE)/6_final.odb \
 	    TRE_VIEW_SPEF=$(VIEW_DIR)/spef/tre_$(1).spef TRE_VIEW_SDC=$(VIEW_DIR)/work/tre_func_model.sdc \
 	    TRE_VIEW_LIB=$$@.tmp $(OPENROAD_VIEW) flow/views/model.tcl > $(VIEW_DIR)/logs/model_$(1).log 2>&1 \
 	    || { tail -5 $(VIEW_DIR)/logs/model_$(1).log; exit 1; }
+	python3 flow/views/model_supplies.py $$@.tmp
 	mv $$@.tmp $$@
 	grep -E "^(mean clock arrival|timing model):" $(VIEW_DIR)/logs/model_$(1).log
 
@@ -168,6 +169,7 @@ views-check: $(VIEW_DIR)/check/gds.log $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/
 	grep -h -E "^(netlist|read-back)" $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/check/readback_$(mode).log)
 	grep -h "^abstract:" $(VIEW_DIR)/logs/model_top_slow_1p08V_125C.log
 	$(VIEW_COMPARE) --report $(VIEW_DIR)/check/port_timing.rpt \
+	    $(foreach corner,$(VIEW_CORNERS),--model $(VIEW_DIR)/lib/tre_$(corner).lib) \
 	    $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_DIR)/check/flat_$(corner).tsv:$(VIEW_DIR)/check/model_$(corner).tsv)
 
 # BROKEN VIEWS
@@ -183,7 +185,7 @@ views-check-broken: $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib $(VIEW_BROKEN_FLAT) 
 	    TRE_VIEW_LIBS=$(VIEW_BROKEN)/tre_slow_1p08V_125C.lib TRE_VIEW_NETLIST=$(VIEW_DIR)/check/tre_top.v \
 	    TRE_VIEW_TOP=tre_top TRE_VIEW_OUT=$(VIEW_BROKEN)/model_slow_1p08V_125C.tsv \
 	    $(OPENROAD_VIEW) flow/views/port_timing.tcl > $(VIEW_BROKEN)/model_top.log 2>&1
-	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt \
+	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt --model $(VIEW_BROKEN)/tre_slow_1p08V_125C.lib \
 	    slow_1p08V_125C:$(VIEW_BROKEN_FLAT):$(VIEW_BROKEN)/model_slow_1p08V_125C.tsv > $(VIEW_BROKEN)/spoiled.log 2>&1
 	cat $(VIEW_BROKEN)/spoiled.log
 	grep -Eq "^  rpl_data\[63\] +setup .* FAIL$$" $(VIEW_BROKEN)/spoiled.log
@@ -191,11 +193,11 @@ views-check-broken: $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib $(VIEW_BROKEN_FLAT) 
 	grep -Eq "^  smp_data\[0\] +hold .* FAIL$$" $(VIEW_BROKEN)/spoiled.log
 	grep -q "^views_check: FAIL, 4 arcs outside" $(VIEW_BROKEN)/spoiled.log
 	sed '5s/\t[^\t]*$$//' $(VIEW_BROKEN_FLAT) > $(VIEW_BROKEN)/flat_cut.tsv
-	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt \
+	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt --model $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib \
 	    slow_1p08V_125C:$(VIEW_BROKEN)/flat_cut.tsv:$(VIEW_DIR)/check/model_slow_1p08V_125C.tsv > $(VIEW_BROKEN)/cut.log 2>&1
 	cat $(VIEW_BROKEN)/cut.log
 	grep -q "^views_check: FAIL, .*flat_cut.tsv:5: cannot read line" $(VIEW_BROKEN)/cut.log
-	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt \
+	! $(VIEW_COMPARE) --report $(VIEW_BROKEN)/port_timing.rpt --model $(VIEW_DIR)/lib/tre_slow_1p08V_125C.lib \
 	    slow_1p08V_125C:$(VIEW_BROKEN_FLAT):$(VIEW_BROKEN)/absent.tsv > $(VIEW_BROKEN)/absent.log 2>&1
 	cat $(VIEW_BROKEN)/absent.log
 	grep -q "^views_check: FAIL, cannot read .*absent.tsv" $(VIEW_BROKEN)/absent.log

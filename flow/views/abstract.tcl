@@ -22,7 +22,7 @@ write_verilog -include_pwr_gnd -remove_cells $physical $out/netlist/tre_pg.v
 
 # SIGNALS ABOVE METAL5
 # The abstract below frees TopMetal1 and TopMetal2 outside the supply straps, which is right only while no signal
-# is routed there. The database holds no layer per wire segment that Tcl can read, so the DEF is searched.
+# is routed there. The routed nets of the DEF are searched, which is quicker than decoding every wire in Tcl.
 set def [open $::env(TRE_VIEW_DEF)]
 set in_nets 0
 set high 0
@@ -33,7 +33,7 @@ while {[gets $def line] >= 0} {
 }
 close $def
 if {!$in_nets} { error "no NETS section in $::env(TRE_VIEW_DEF)" }
-if {$high} { error "$high signal wire segments use TopMetal1 or TopMetal2; the abstract would hide them" }
+if {$high} { error "$high signal wire segments use TopMetal1 or TopMetal2, which the abstract would hide" }
 
 # ABSTRACT
 set raw $out/lef/tre.raw.lef

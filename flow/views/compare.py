@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -122,17 +123,27 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--pins", type=Path, required=True, help="pin order of the block (CSV)")
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--model", type=Path, action="append", required=True,
+                        help="a timing model, whose ports must be the pins of the pin order")
     parser.add_argument("corners", nargs="+", help="CORNER:FLAT_TSV:MODEL_TSV")
     args = parser.parse_args()
 
     inputs = set()
+    pins = set()
     try:
         with open(args.pins, newline="") as handle:
             for row in csv.DictReader(handle):
+                pins.add(row["pin"])
                 if row.get("direction") == "input":
                     inputs.add(row["pin"])
         if not inputs:
             raise ReadError(f"{args.pins}: no input pins")
+        for model in args.model:
+            ports = set(re.findall(r'^\s*pin\("([^"]+)"\)', model.read_text(), re.M))
+            if ports != pins:
+                only = sorted(ports ^ pins)
+                raise ReadError(f"{model}: {len(ports)} ports against {len(pins)} pins, such as {only[0]}")
+        print(f"models: {len(args.model)} read, each with exactly the {len(pins)} pins of the pin order")
         failures = []
         with open(args.report, "w") as report:
             for entry in args.corners:

@@ -31,24 +31,33 @@ if {$role eq "flat"} {
     puts "parasitics: every connected driver is annotated"
 }
 
-# The model holds the block with its full scan ports, so the top must show every signal pin of the abstract.
+# ABSTRACT AGAINST MODEL
+# Every signal pin of the abstract must be a model port of the same direction, and the supply pins TopMetal2 straps.
 if {$role eq "model"} {
     set master [[ord::get_db] findMaster tre]
     if {$master eq "NULL"} { error "the abstract has no macro tre" }
+    set signals 0
+    set supplies {}
     foreach term [$master getMTerms] {
         set name [$term getName]
         set type [$term getSigType]
         if {$type in {POWER GROUND}} {
-            set layers [lsort -unique [lmap box [[lindex [$term getMPins] 0] getGeometry] { [$box getTechLayer] getName }]]
-            puts "abstract: $name $type on $layers, [llength [[lindex [$term getMPins] 0] getGeometry]] straps"
+            set shapes [concat {*}[lmap pin [$term getMPins] { $pin getGeometry }]]
+            set layers [lsort -unique [lmap box $shapes { [$box getTechLayer] getName }]]
+            if {$layers ne "TopMetal2"} { error "supply pin $name is on $layers, not on TopMetal2 alone" }
+            puts "abstract: $name $type on $layers, [llength $shapes] straps"
+            lappend supplies $type
             continue
         }
+        incr signals
         set port [get_pins -quiet u_block/$name]
         if {![llength $port]} { error "abstract pin $name is not a port of the timing model" }
         set liberty [get_property $port direction]
         set lef [string tolower [$term getIoType]]
         if {$liberty ne $lef} { error "$name is $lef in the abstract and $liberty in the timing model" }
     }
+    if {[lsort $supplies] ne {GROUND POWER}} { error "the abstract has supply pins of types $supplies" }
+    puts "abstract: $signals signal pins, each a model port of the same direction"
 }
 
 # CONSTRAINTS
