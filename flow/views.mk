@@ -146,6 +146,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CORNER,$(corner))))
 
 # READ-BACK
 $(VIEW_DIR)/check/gds.log: $(VIEW_DIR)/gds/tre.gds $(VIEW_DIR)/lef/tre.lef flow/views/gds_check.py
+	@test -n "$(PYTHON_EXE)" || { echo "views: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/views/gds_check.py $(VIEW_DIR)/gds/tre.gds $(VIEW_DIR)/lef/tre.lef > $@.tmp 2>&1 \
 	    || { cat $@.tmp; exit 1; }
