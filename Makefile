@@ -16,6 +16,8 @@ include flow/flow.mk
 include flow/views.mk
 -include model/model.mk
 include scripts/checks.mk
+-include eco/rtl.mk
+-include eco/layout.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -1,5 +1,5 @@
 diff --git a/rtl/tre_lane.sv b/rtl/tre_lane.sv
-index 6c73af7..1f2001f 100644
+index 5c700d9..cd997d0 100644
 --- a/rtl/tre_lane.sv
 +++ b/rtl/tre_lane.sv
 @@ -316,6 +316,12 @@ module tre_lane
