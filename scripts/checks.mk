@@ -11,7 +11,8 @@ POWER_SPEF ?= $(if $(filter %/6_final.v,$(POWER_DESIGN)),$(wildcard $(CHECKS_RES
 LEAD_DATABASE ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/4_cts.odb))
 LEAD_SPEF ?= $(if $(filter %/6_final.odb,$(LEAD_DATABASE)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 
-.PHONY: checks scan-flush idle-power clock-lead scan-flush-broken idle-power-broken clock-lead-broken checks-broken
+.PHONY: checks scan-flush idle-power clock-lead scan-flush-broken idle-power-broken clock-lead-broken checks-broken \
+    power-breakdown
 
 checks: scan-flush idle-power clock-lead
 
@@ -24,6 +25,17 @@ scan-flush:
 idle-power:
 	@test -n "$(POWER_DESIGN)" || { echo "idle-power: no netlist in $(CHECKS_RESULTS)"; exit 1; }
 	python3 scripts/idle_power.py $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(CHECKS_WORK)/idle_power
+
+# POWER BREAKDOWN
+# The idle and workload activity is taken from the last idle-power run on the same netlist.
+POWER_RUN ?= 016
+POWER_TABLE ?= runs/power-$(POWER_RUN).rst
+
+power-breakdown:
+	@test -n "$(POWER_DESIGN)" || { echo "power-breakdown: no netlist in $(CHECKS_RESULTS)"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --activity $(CHECKS_WORK)/idle_power --source "run $(POWER_RUN), variant $(CHECKS_VARIANT)" \
+	    --out build/power/breakdown --table $(POWER_TABLE)
 
 clock-lead:
 	@test -n "$(LEAD_DATABASE)" || { echo "clock-lead: no database after clock tree synthesis in $(CHECKS_RESULTS)"; exit 1; }
