@@ -286,7 +286,9 @@ When requests meet
   SEEK.
 * ``srv_speed_ok`` rising while a turnaround runs: it is ignored. The sequencer is rearmed only while
   ``srv_speed_ok`` is low.
-* The ECO status flag (``ECO_FLAG``): a set wins over a clear by a read in the same cycle.
+* A backward pass that ends with a track unlocked and a read of ``ECO_FLAG`` in the same cycle (ECO revision only):
+  the set wins. The read returns the register as it was before that cycle, and the register then holds the new
+  pass.
 
 Register map
 ------------
@@ -369,10 +371,64 @@ addresses are ignored, and unused addresses read zero.
      - RO
      - 31:0
      - 0
-     - reserved for a status flag, reads zero
+     - reads zero in the base. In the ECO revision, the unlocked-track flag below, which a read clears
    * - 0x0B
      - ``SCRATCH``
      - RW
      - 31:0
      - 0
      - no function, for port tests
+
+ECO revision
+------------
+
+The ECO revision changes the ports in two ways. The replay symbols and handoff state follow the loop with the
+dropout zeroing of the specification's ECO revision section, and ``ECO_FLAG`` holds the unlocked-track flag. Every
+other port, register and rule above is unchanged.
+
+.. list-table:: ``ECO_FLAG`` (0x0A) in the ECO revision, read-only, read clears
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``UNLOCKED``
+     - 0
+     - a backward pass ended with at least one track unlocked since the register was last read
+   * - 6:4
+     - ``TRACK``
+     - 0
+     - the lowest-numbered track that was unlocked at the end of that pass, which is the lane at ``LANES = 8``
+   * - 31:7, 3:1
+     -
+     - 0
+     - reserved
+
+* A track is unlocked at the end of a backward pass when it has no locked checkpoint. The following handoff leaves
+  its ``hnd_locked`` bit low. When several tracks are unlocked, ``TRACK`` is the lowest of them.
+* The register is set at the end of the tenth cycle of SEEK, before the forward pass or the handoff. It then keeps
+  the first pass that set it. Later passes change neither field until a read clears the register.
+* A read of 0x0A returns the register and clears it. The port performs every request exactly once, so each set is
+  returned by exactly one read. The core performs the read in the first ``clk`` cycle in which its synchronized
+  request is high, loads the value of that cycle into its read-data hold and clears the register at the end of the
+  cycle. The value then crosses to ``reg_rdata`` through the done level, as for every register. A pass that sets the
+  register after the core has performed the read and before ``reg_ack`` rises is kept for the next read.
+* Writes to 0x0A are ignored and do not clear the register. Reads of other addresses leave it.
+
+.. list-table:: ``ECO_FLAG`` and the resets
+   :header-rows: 1
+
+   * - Event
+     - Effect on ``ECO_FLAG``
+   * - ``rst_n`` alone
+     - Cleared. A read that the core had performed before the reset is acknowledged with the value it returned. A
+       read that the core had not performed waits and is performed after the core leaves reset, so the first access
+       after the reset reads zero.
+   * - ``reg_rst_n`` alone
+     - Kept. A read in the first ``reg_clk`` cycle after the reset finds the register as the core holds it. A read cut
+       by the port reset is performed whole or dropped and is never acknowledged. When the core had performed it, the
+       register is cleared and its value is lost.
+   * - both
+     - Cleared, as for ``rst_n``.

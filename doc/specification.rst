@@ -443,3 +443,66 @@ moves at most 1% of the standard cells. The base design leaves room for the two 
   keeps the leaves near the sequencer and the register file at a fanout of 6 or less, below the kit's limit of 8,
   and a scan insertion point is left on that leaf. A set wins over a clear in the same cycle.
 * Free sites are left beside each lane's timing-error logic.
+
+ECO revision
+------------
+
+The ECO revision is the base design with two functional changes. They are kept as patches to copies of the frozen
+RTL, model, bench and cases (``eco/a`` and ``eco/b``), which ``make eco-rtl`` applies in ``build/eco_rtl/a`` (ECO A
+alone) and ``build/eco_rtl/ab`` (ECO B on top of ECO A), and the layout change is a script on the base's routed
+database. The base design stays exactly as the sections above describe it, with ``ECO_FLAG`` reading zero.
+
+Dropout zeroing (ECO A)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A media dropout at the reversal gives the lanes samples near zero. Their Mueller and Muller errors are noise, and
+in the base they pull ``T`` and ``r`` away from the seed before the signal returns. In the ECO revision the timing
+error of a step is zero while its slicer input is under an eighth of full scale:
+
+``e = 0`` when ``|y| < 16`` (``-15 <= y <= 15``), and ``e = dp * y - d * yp`` otherwise.
+
+A symbol of exactly 16 or -16 is at the level and gives its error as in the base. The decision and the history
+``yp`` and ``dp`` are taken from every symbol as before, so the symbol after a dropout forms its error from the last
+dropout symbol. The zeroed error is the error of the step everywhere it is used: the loop filter receives zero, and
+the lock detector adds zero to the interval sum.
+
+We note one consequence for the lock detector. A stretch whose symbols stay under the level adds nothing to the
+error sum, so an interval that is mostly dropout can be reported locked. An all-zero input already behaves so in the
+base, because it gives ``e = 0`` for every symbol. Stretches of samples drawn from 0 and plus and minus 110, which
+never lock in the base, lock often in the ECO revision, so the cases of the ECO revision draw such stretches from 30
+and 127.
+
+The compare reads the symbol register at the end of stage 3 (``|y| < 16`` is ``y[7:4] = 0000``, or ``y[7:4] = 1111``
+with ``y[3:0]`` not zero) and runs beside the error adder of stage 4. The error register of stage 4 loads zero while
+it holds. Each lane gains the compare (about six gates, three levels) and one zeroing gate on each of the ten error
+bits. Only the zeroing gate joins the adder's path, which stays within the 1 ns kept on that stage. No register is
+added, so the loop latency and the lane's pipeline are unchanged.
+
+In the ``dropout`` cases the period of a track whose dropout stays under the level moves by up to 1.43% over the
+dropout without the zeroing (model, turnaround 0 at ``LANES = 4``) and by nothing with it.
+
+Unlocked-track flag (ECO B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision reports in ``ECO_FLAG`` that a backward pass ended with a track unlocked, and which track. The
+register fields, resets and access rules are in the interface document.
+
+* Set. In SEEK the sequencer latches the lanes' locked flags in cycle 8 (cycles counted from 0). When any of the
+  eight tracks has no locked checkpoint, the flag is set at the end of cycle 9, together with the number of the
+  lowest-numbered such track. Cycle 9 is also the cycle in which the forward start is chosen. The unlocked tracks are
+  exactly those whose ``hnd_locked`` bit the following handoff leaves low.
+* Sticky. While the flag is set, later passes change neither the flag nor the track number, so the register holds the
+  first such pass since the last read.
+* Clear. A read of ``ECO_FLAG`` returns the register as it stands in the cycle in which the core performs the read
+  and clears it at the end of that cycle. Writes and reads of other registers leave it.
+* Set and clear in one cycle. The set wins: the read returns the old value, and the register then holds the new
+  pass with its track number, so no pass is lost.
+* Track number. It is the track, 0 to 7, which is also the lane at ``LANES = 8``. At ``LANES = 4`` track ``k`` is
+  served by lane ``k / 2``.
+
+The four flip-flops (``u_seq.unlocked_flag`` and ``u_seq.unlocked_track[2:0]``) are in the sequencer, on its ungated
+clock leaf and on the core reset, so that they see the set from the sequencer and the clear from the register file.
+The register file makes the clear strobe from the performed read and the address (``u_regs.flag_clear``) and adds
+the two fields to its read multiplexer, which already carries every register to the port's read data. The set
+decode shares the SEEK cycle decode of the forward start, and the lowest unlocked track is a priority encoder over the
+latched flags. The change is about 40 gates with the four flip-flops, and it adds no clock-domain crossing.
