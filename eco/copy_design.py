@@ -2,15 +2,16 @@ import json
 import os
 import sys
 
-# A patched copy is judged from the project's root, where the lock and the flow's results are. Its design file
-# therefore names the copy's sources, bench, cases and model by their paths from the root, and every bench run is
-# told where its cases are. The specification, flow settings and constraints stay the root's own.
+# A patched copy is judged from the project's root, where the lock and the flow's results are. Beside the copy's
+# own design.json, whose paths are those within the copy, design_root.json names the copy's sources, bench, cases
+# and model by their paths from the root, and tells every bench run where its cases are. The specification, flow
+# settings and constraints stay the root's own.
 if len(sys.argv) != 3:
     sys.exit("usage: copy_design.py COPY_FOLDER PATH_FROM_ROOT")
 folder, prefix = sys.argv[1:]
-path = os.path.join(folder, "design.json")
-with open(path) as handle:
+with open(os.path.join(folder, "design.json")) as handle:
     design = json.load(handle)
+path = os.path.join(folder, "design_root.json")
 
 try:
     design["files"] = [f"{prefix}/{name}" for name in design["files"]]
@@ -33,6 +34,6 @@ with open(config) as handle:
     lines = handle.read().split("\n")
 if lines.count('design = "design.json"') != 1:
     sys.exit(f"copy_design: {config} has no single line design = \"design.json\"")
-lines[lines.index('design = "design.json"')] = f'design = "{prefix}/design.json"'
+lines[lines.index('design = "design.json"')] = f'design = "{prefix}/design_root.json"'
 with open(config, "w") as handle:
     handle.write("\n".join(lines))

@@ -1,8 +1,8 @@
 # FUNCTIONAL ECO SOURCES
 # The frozen RTL, bench, model and cases stay as they are. ECO A's changes are the patches in eco/a, applied in the
 # order of ECO_PATCH_PARTS to a copy in build/eco_rtl/a, and ECO B's are those in eco/b, applied on top of ECO A's
-# in build/eco_rtl/ab. The bench and sign-off run from the project's root on the copy's design.json, whose paths
-# eco/copy_design.py points into the copy.
+# in build/eco_rtl/ab. The bench and sign-off run from the project's root on the copy's design_root.json, which
+# eco/copy_design.py writes from the copy's own design.json with paths into the copy.
 ECO_RTL_HOME ?= $(CURDIR)/build/eco_rtl
 ECO_COPY = rtl tb model tests constraints signoff doc design.json flow/config.mk
 ECO_PATCH_PARTS = rtl model bench cases
@@ -87,10 +87,10 @@ eco-bench-base:
 	$(call eco_bench_run,design.json,$(ECO_RTL_HOME)/base/bench)
 
 eco-bench-a: $(ECO_RTL_HOME)/a/.patched
-	$(call eco_bench_run,$(ECO_RTL_HOME)/a/design.json,$(ECO_RTL_HOME)/a/bench)
+	$(call eco_bench_run,$(ECO_RTL_HOME)/a/design_root.json,$(ECO_RTL_HOME)/a/bench)
 
 eco-bench-ab: $(ECO_RTL_HOME)/ab/.patched
-	$(call eco_bench_run,$(ECO_RTL_HOME)/ab/design.json,$(ECO_RTL_HOME)/ab/bench)
+	$(call eco_bench_run,$(ECO_RTL_HOME)/ab/design_root.json,$(ECO_RTL_HOME)/ab/bench)
 
 # SIGN-OFF OF THE FUNCTION
 # Each copy's own sign-off configuration, run from the project's root: design, bench, coverage and mutants of the
