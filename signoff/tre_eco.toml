@@ -89,6 +89,6 @@ reason = "scan flops are swapped in at the floorplan and stitched after placemen
 # POWER
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
