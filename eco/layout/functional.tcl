@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRE_ECO_START)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -179,6 +179,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "%s: cells added %d, removed %d, moved %d, resized %d; new cells legalized within %.1f um" \
     $eco [llength $added] $removed $moved $resized $displacement]
+
+# A dry run stops here with the placed patch, for a quick look at its logic.
+if {[info exists ::env(TRE_ECO_PLACED_ONLY)] && $::env(TRE_ECO_PLACED_ONLY) ne ""} {
+    ord::write_db_cmd $::env(TRE_ECO_PLACED_ONLY)
+    puts "$eco: placed patch written to $::env(TRE_ECO_PLACED_ONLY), not routed"
+    exit
+}
 
 # TIMING OF THE NEW LOGIC
 # The new nets are timed on placement estimates; the rest keeps the estimates too, since sign-off extracts again.
