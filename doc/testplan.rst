@@ -569,3 +569,199 @@ Not covered
   symbols and the handoff, not the cycle of each symbol.
 * A register write in the start cycle is checked for ``DEPTH`` only. The other settings are taken by the same start,
   and writes to them during a turnaround are checked in ``regs``.
+
+ECO revision
+------------
+
+The two ECOs are verified on patched copies of the RTL, bench, model and cases, which ``make eco-rtl`` builds in
+``build/eco_rtl/a`` (ECO A) and ``build/eco_rtl/ab`` (ECO A and B). Each copy's ``design.json`` names its own
+sources, cases and runs from the project's root. ``make eco-bench`` builds the bench with Verilator (four jobs) and
+runs every run of the base, of ``a`` and of ``ab``, and ``make eco-signoff-a`` and ``make eco-signoff-ab`` run
+sign-off's lock, design, bench, coverage and mutants checks on each copy.
+
+Model, cases and bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The model zeroes the error of every symbol with ``|y| < 16``, as the ECO A section of the specification states,
+  and the generator writes every case again with it. The turnarounds keep their ``N``, backward lengths and lock
+  depths, while the symbols, handoff states and interval sums change (the worst locked sum of the first
+  ``workload`` turnaround at ``LANES = 4`` goes from 2,150 to 2,032).
+* The stretches that must not lock are drawn from 127 and 30 instead of 0 and plus and minus 110. With the
+  zeroing, the old stretches locked in ``dr5_same``, ``dr7_start`` and ``wrap`` at both builds, against the cases'
+  expectations. A stretch without small samples keeps its errors.
+* The plan gives for each candidate the ``ECO_FLAG`` value that its pass leaves in a clear register, from the
+  model's flag. In the ``ab`` copy the bench applies it at every handoff, sets the flag to track 0 at every handoff
+  where nothing can lock, and reads ``ECO_FLAG`` after every checked handoff of every run, so all twelve runs check
+  the flag.
+* ``+cases=FOLDER`` tells the bench where the cases are, because it runs from the project's root.
+
+.. list-table:: New runs
+   :header-rows: 1
+   :widths: 12 52 14 11 11
+
+   * - Run
+     - What it checks
+     - Change
+     - Turns, LANES = 4
+     - Turns, LANES = 8
+   * - ``dropout``
+     - A dropout at the reversal on every track, with the largest slicer input of the dropout at 15, 16 or 17.
+       Every replay symbol and handoff bit-exact.
+     - ECO A
+     - 2
+     - 2
+   * - ``eco_flag``
+     - Set, keep, read and clear of ``ECO_FLAG``, a read in the cycle of the set, each reset alone, an access in
+       the first cycle after each reset, and reads cut by each reset.
+     - ECO B
+     - 5, and 67 where nothing locks
+     - 5, and 66 where nothing locks
+
+The ``dropout`` run works as follows. In each turnaround the newest 192 samples of every track before the speed-OK
+rise are a read-back signal at a low peak, so the backward pass starts in the dropout. The generator raises each
+track's peak in steps of 1/8 until the largest slicer input over the backward steps of the dropout is exactly the
+track's target and one symbol at the target has a nonzero error before the zeroing. The targets are 15 (under the
+level), 16 (at it) and 17 (just above it), and they rotate over the tracks between the two turnarounds. The
+generator then checks with the model that every dropout symbol under 16 gives a zero error and every other one its
+Mueller and Muller error, that the period of a track whose target is 15 stays at the seed through the dropout, and
+that every track locks. It also generates the run with the level at 15 and at 17, and both give other replay symbols
+or handoff states in each turnaround. A bit-exact match therefore holds the RTL to a zero error under 16 and the
+normal error at 16 and at 17. Without the zeroing the period of a track under the level moves by up to 488 LSB
+(1.43%) over the dropout at ``LANES = 4`` and 216 LSB (0.64%) at ``LANES = 8``, and by nothing with it (model, first
+turnaround).
+
+The ``eco_flag`` run checks the flag in this order.
+
+1. The reset value, and a write of all ones that neither sets nor clears it.
+2. A pass with tracks 5 and 6 unlocked sets ``0x51``. A write to 0x0A and reads of ``LAST_RESULT`` and ``SCRATCH``
+   leave it, the next read returns it and the one after returns zero.
+3. A pass with track 3 unlocked sets ``0x31``, and a pass with tracks 4 and 6 unlocked leaves it. A pass with every
+   track locked leaves the register clear, and a pass with tracks 4 and 7 unlocked sets ``0x41``.
+4. A port reset with the flag set and no access open. The port must drop ``reg_ack`` and ``reg_rdata`` at once, and
+   a read in the first ``reg_clk`` cycle after the reset still returns ``0x41``.
+5. The rest of the run stops the sample stream, so that every bare turnaround (``LOCK_THRESHOLD`` 0, ``DEPTH`` 128)
+   starts from the same ``N`` and sets the flag a fixed number of cycles after its rise. Each trial realigns
+   ``reg_clk`` as the start trials of ``regs`` do, requests a read of ``ECO_FLAG`` a fixed number of ``reg_clk``
+   cycles later and raises speed-OK a chosen number of ``clk`` cycles after the realignment, and a second read
+   follows the handoff. A read after the set returns ``0x01`` and the second read zero, and a read before it returns
+   zero and the second read ``0x01``. The first offset whose read comes before the set puts the read in the cycle of
+   the set, where the second read must still find ``0x01``. Exactly one of the two reads of every trial returns the
+   flag, so a lost or doubled pass fails. The three offsets around that one are run again with the flag already set
+   by an unread pass, where the second read must return ``0x01`` at and after the meeting offset and zero before it.
+   Every trial must hand off at the latency of the first.
+6. 24 reads of ``ECO_FLAG`` cut by a port reset at offsets 0.9 ``clk`` periods apart, each with the flag set. The
+   first read after the reset, in its first ``reg_clk`` cycle, must return ``0x01`` (the cut read was dropped) or
+   zero (it was performed), never a mix, and both outcomes must occur.
+7. A core reset with the flag set and a read of ``ECO_FLAG`` requested during the reset. The port takes it only
+   after the core leaves reset, so it is the first access and must return zero. A pass after the reset sets the flag
+   again.
+8. 24 reads of ``ECO_FLAG`` with a core reset 12.5 ns apart after the request, each with the flag set. The read is
+   acknowledged once with ``0x01`` (performed before the reset) or zero (after), both must occur, and the next read
+   returns zero.
+
+We saw each new check fail on a bad input, in copies of the patched RTL outside the repository. The base RTL and the
+zeroing level moved to 15 or to 17 fail ``dropout`` on the first replay symbols of turnaround 0. A flag on which the
+clear wins over a set fails ``eco_flag`` at the meeting offset, with the flag clear after the pass and with it set
+before. A flag that takes every pass in place of the first fails at the kept value of step 3.
+
+Results of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``make eco-bench`` at ``LANES = 4`` (Verilator, one thread a run, on a loaded machine)
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - ECO A
+     - ECO A and B
+   * - ``workload``
+     - pass, 5.7 s
+     - pass, 6.1 s
+     - pass, 5.0 s
+   * - ``idle``
+     - pass, 0.8 s
+     - pass, 0.9 s
+     - pass, 0.6 s
+   * - ``regs``
+     - pass, 1.3 s
+     - pass, 1.2 s
+     - pass, 2.1 s
+   * - ``reset_core``
+     - pass, 1.5 s
+     - pass, 1.7 s
+     - pass, 1.4 s
+   * - ``reset_port``
+     - pass, 1.7 s
+     - pass, 1.4 s
+     - pass, 1.2 s
+   * - ``dr1_end``
+     - pass, 1.5 s
+     - pass, 1.6 s
+     - pass, 1.3 s
+   * - ``dr5_same``
+     - pass, 2.0 s
+     - pass, 1.6 s
+     - pass, 2.1 s
+   * - ``dr7_start``
+     - pass, 3.0 s
+     - pass, 3.2 s
+     - pass, 3.2 s
+   * - ``wrap``
+     - pass, 2.7 s
+     - pass, 3.3 s
+     - pass, 3.0 s
+   * - ``lock_edge``
+     - pass, 2.4 s
+     - pass, 2.3 s
+     - pass, 2.0 s
+   * - ``dropout``
+     -
+     - pass, 1.5 s
+     - pass, 1.5 s
+   * - ``eco_flag``
+     -
+     -
+     - pass, 4.5 s
+
+We also ran all twelve runs of the ``ab`` copy at ``LANES = 8``, with ``LANES`` set to 8 in a copy outside the
+repository, and every run passed. In ``eco_flag`` a read meets the set at offset 7, 312 cycles after the rise, with
+four lanes, and at offset 6, 186 cycles after the rise, with eight.
+
+.. list-table:: Sign-off of the ``ab`` copy at ``LANES = 4`` (``make eco-signoff-ab``: lock, design, bench, coverage, mutants, four cores)
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Bench
+     - 12 of 12 runs pass
+     - all
+   * - Lines
+     - 100% (810 of 810)
+     - 90%
+   * - Branches
+     - 99.7% (349 of 350)
+     - 90%
+   * - Mutants over all modules
+     - 29 of 30 caught, 1 set aside
+     - 26 of 30
+   * - Mutants in control logic
+     - 17 of 20 caught, 5 proved equivalent
+     - 14 of 20
+
+The branch not reached is again the ``scan_mode`` arm of the reset synchronizer. Two of the drawn mutants lie in the
+new logic, ``u_seq.unlocked_track[0]`` stuck at 0 (caught by ``dr5_same``, whose track 7 sets the flag) and a bit
+of the error adder inverted in front of the zeroing (caught by ``idle``). The four survivors are among the five that
+the base's survivors table argues equivalent: bit 4 of ``recorded_j`` at the pass start, ``u_seq.step_index``
+without reset, ``snap_locked`` under an inverted ``local_pass_init`` and ``local_shift`` of lane 2 stuck at 1. The
+lock and design checks passed and the bench step took 1,078 s and the mutants step 1,636 s, on a machine shared with
+other jobs.
+
+Not covered in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Gate-level simulation, equivalence, the frozen layout, timing and the layout checks of the ECO revision, which need
+  its resynthesized netlist and routed database. ``signoff/tre_eco.toml`` names them.
+* Coverage and mutants at ``LANES = 8``. The bench runs of that build passed, as above.
+* A dropout in the middle of a pass. The zeroing does not depend on where the symbol lies, and ``dropout`` places the
+  dropout where the requirement puts it, at the reversal.
