@@ -44,13 +44,12 @@ endef
 $(eval $(call eco_copy,a,$(ECO_A_PATCHES)))
 $(eval $(call eco_copy,ab,$(ECO_A_PATCHES) $(ECO_B_PATCHES)))
 
-# The copy must fail when a patch does not fit the base: here ECO B's RTL patch alone on the frozen RTL.
+# The copy must fail when a patch does not fit: ECO B's patches without ECO A's, whose model and cases they change.
+$(eval $(call eco_copy,broken,$(ECO_B_PATCHES)))
+
 eco-patch-broken:
-	rm -rf $(ECO_RTL_HOME)/broken
-	mkdir -p $(ECO_RTL_HOME)/broken
-	cp -rp rtl $(ECO_RTL_HOME)/broken/
-	! patch -d $(ECO_RTL_HOME)/broken -p1 --batch --forward --quiet --dry-run < eco/b/rtl.patch
-	rm -rf $(ECO_RTL_HOME)/broken
+	! $(MAKE) --no-print-directory $(ECO_RTL_HOME)/broken/.patched
+	rm -rf $(ECO_RTL_HOME)/broken $(ECO_RTL_HOME)/broken.scratch
 
 # BENCH
 # The same Verilator build as sign-off's, from the project's root, for every run that a design file lists. Logs go
