@@ -411,10 +411,11 @@ other port, register and rule above is unchanged.
 * The register is set at the end of the tenth cycle of SEEK, before the forward pass or the handoff. It then keeps
   the first pass that set it. Later passes change neither field until a read clears the register.
 * A read of 0x0A returns the register and clears it. The core performs every request exactly once, so each set is
-  returned by exactly one read, unless a port reset cuts that read (table below). The core performs the read in the first ``clk`` cycle in which its synchronized
-  request is high, loads the value of that cycle into its read-data hold and clears the register at the end of the
-  cycle. The value then crosses to ``reg_rdata`` through the done level, as for every register. A pass that sets the
-  register after the core has performed the read and before ``reg_ack`` rises is kept for the next read.
+  returned by exactly one read, unless a core reset clears it first or a port reset cuts that read (table below).
+  The core performs the read in the first ``clk`` cycle in which its synchronized request is high, loads the value
+  of that cycle into its read-data hold and clears the register at the end of the cycle. The value then crosses to
+  ``reg_rdata`` through the done level, as for every register. A pass that sets the register after the core has
+  performed the read and before ``reg_ack`` rises is kept for the next read.
 * Writes to 0x0A are ignored and do not clear the register. Reads of other addresses leave it.
 
 .. list-table:: ``ECO_FLAG`` and the resets
