@@ -749,13 +749,40 @@ four lanes, and at offset 6, 186 cycles after the rise, with eight.
      - 17 of 20 caught, 5 proved equivalent
      - 14 of 20
 
+.. list-table:: Sign-off of the ``a`` copy at ``LANES = 4`` (``make eco-signoff-a``, the same checks)
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Bench
+     - 11 of 11 runs pass
+     - all
+   * - Lines
+     - 100% (795 of 795)
+     - 90%
+   * - Branches
+     - 99.7% (343 of 344)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 caught, 1 set aside
+     - 26 of 30
+   * - Mutants in control logic
+     - 17 of 20 caught, 5 proved equivalent
+     - 14 of 20
+
 The branch not reached is again the ``scan_mode`` arm of the reset synchronizer. Two of the drawn mutants lie in the
 new logic, ``u_seq.unlocked_track[0]`` stuck at 0 (caught by ``dr5_same``, whose track 7 sets the flag) and a bit
 of the error adder inverted in front of the zeroing (caught by ``idle``). The four survivors are among the five that
 the base's survivors table argues equivalent: bit 4 of ``recorded_j`` at the pass start, ``u_seq.step_index``
 without reset, ``snap_locked`` under an inverted ``local_pass_init`` and ``local_shift`` of lane 2 stuck at 1. The
 lock and design checks passed and the bench step took 1,078 s and the mutants step 1,636 s, on a machine shared with
-other jobs.
+other jobs. The ``a`` copy leaves the same five survivors as the base, the four above and bit 12 of ``read_pos`` at
+the start, and its mutant in the new logic (the error adder bit in front of the zeroing) is caught by ``idle``. Its
+bench step took 165 s and its mutants step 527 s.
+
+The copy step stops when a patch does not apply cleanly, without fuzz. ``make eco-patch-broken`` runs it on ECO B's
+patches without ECO A's and passes only because ECO B's model patch is refused.
 
 Not covered in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
