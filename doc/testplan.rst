@@ -771,10 +771,10 @@ four lanes, and at offset 6, 186 cycles after the rise, with eight.
      - 17 of 20 caught, 5 proved equivalent
      - 14 of 20
 
-The branch not reached is again the ``scan_mode`` arm of the reset synchronizer. Two of the drawn mutants lie in the
-new logic, ``u_seq.unlocked_track[0]`` stuck at 0 (caught by ``dr5_same``, whose track 7 sets the flag) and a bit
-of the error adder inverted in front of the zeroing (caught by ``idle``). The four survivors are among the five that
-the base's survivors table argues equivalent: bit 4 of ``recorded_j`` at the pass start, ``u_seq.step_index``
+In both copies the branch not reached is again the ``scan_mode`` arm of the reset synchronizer. In the ``ab`` copy
+two of the drawn mutants lie in the new logic, ``u_seq.unlocked_track[0]`` stuck at 0 (caught by ``dr5_same``, whose
+track 7 sets the flag) and a bit of the error adder inverted in front of the zeroing (caught by ``idle``). Its four
+survivors are among the five that the base's survivors table argues equivalent: bit 4 of ``recorded_j`` at the pass start, ``u_seq.step_index``
 without reset, ``snap_locked`` under an inverted ``local_pass_init`` and ``local_shift`` of lane 2 stuck at 1. The
 lock and design checks passed and the bench step took 1,078 s and the mutants step 1,636 s, on a machine shared with
 other jobs. The ``a`` copy leaves the same five survivors as the base, the four above and bit 12 of ``read_pos`` at
