@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import zlib
 import math
 import os
 import random
 import re
 import sys
+import zlib
 
 SEQUENTIAL_GROUPS = re.compile(r"^\s*(ff|latch|statetable|clock_gating_integrated_cell)\b")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
@@ -584,7 +584,6 @@ class Patch:
         self.materialized = {}
         self.places = {}
         self.new_registers = []
-        self.changed_pins = []
         self.restructured = []
         self.ties = 0
         self.register_source = {}
@@ -703,7 +702,7 @@ class Patch:
                         stack.append(netlist.pins[inst].get(output))
         return [net for net in result if net]
 
-    def compare(self, patterns, ignore_ports):
+    def compare(self, ignore_ports):
         base_registers = self.base_registers
         matched = {}
         for name, inst in self.new_register_names.items():
@@ -780,7 +779,7 @@ class Patch:
         return min(candidates, key=distance)
 
     # A key is built from database nets where they exist and from the new netlist's gates where not.
-    def materialize(self, key, near):
+    def materialize(self, key):
         if key in self.nets_of_key:
             return ("base", key)
         if key in self.materialized:
@@ -843,7 +842,7 @@ class Patch:
             input_key = self.new_keys.get(input_net)
             if input_key is None:
                 raise PatchError(f"{inst}/{input_pin} of the new netlist is undriven")
-            self.inputs_of[name].append((input_pin, self.materialize(input_key, near)))
+            self.inputs_of[name].append((input_pin, self.materialize(input_key)))
         return result
 
     # A new gate whose function a database net already has, on the same leaves, is not built: the net is used.
@@ -890,10 +889,9 @@ class Patch:
             for pin, net in sorted(self.new.pins[source].items()):
                 if self.new.direction(self.cells, source, pin) != "input" or pin == "CLK":
                     continue
-                self.endpoint_pins.append((inst, pin, self.materialize(self.new_keys[net], None)))
+                self.endpoint_pins.append((inst, pin, self.materialize(self.new_keys[net])))
         for base_inst, pin, net in changed:
-            self.endpoint_pins.append((base_inst, pin, self.materialize(self.new_keys[net], None)))
-            self.changed_pins.append((base_inst, pin))
+            self.endpoint_pins.append((base_inst, pin, self.materialize(self.new_keys[net])))
         for name in gone:
             inst = self.base_registers[name]
             self.removed.append(inst)
@@ -1125,7 +1123,7 @@ def main():
     patch.scan_input = {}
     patch.scan_enable = base.ports["scan_en"][1]
 
-    added, gone, changed = patch.compare(arguments.patterns, [r"scan_out\[\d+\]"])
+    added, gone, changed = patch.compare([r"scan_out\[\d+\]"])
     for inst, pin, proved in patch.restructured:
         how = "exhaustively" if proved else f"on {arguments.patterns} random patterns"
         print(f"cones: {inst}/{pin} differs in structure only, equal {how}; left as it is")
