@@ -45,6 +45,8 @@ $(ECO_HOME)/$(1)/6_1_fill.odb: $(ECO_HOME)/$(2)/6_final.odb $(3) $(4) $(ECO_SCRI
 
 $(ECO_HOME)/$(1)/6_final.gds: $(ECO_HOME)/$(1)/6_1_fill.odb
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds elapsed
+
+$(ECO_HOME)/$(1)/6_final.odb: $(ECO_HOME)/$(1)/6_final.gds ;
 endef
 
 ECO_A_NETLIST ?= $(ECO_HOME)/eco_a_synth/1_2_yosys.v
