@@ -55,5 +55,17 @@ capacitance. After routing the flow's own extraction reads 0.50 ns better than s
 resistance and the corner scaling; no decision uses it, because the timing ECO times the routed database on
 sign-off's own parasitics of each round.
 
+Second database
+---------------
+
+The same comparison on run 019's base database, built with the fitted values, timing-driven placement and the
+0.2 ns margin: the per-layer fit came out within 10% of the values above (Metal2 0.137, Metal3 0.166, Metal4 0.156,
+Metal5 0.191 fF/um; 0.44 ohm/um; 20 ohm a cut), but the global-route estimate read -0.299 ns where sign-off read
++0.073 ns, a mean of -0.276 ns on sign-off's worst 100 endpoints (from -0.522 to +0.320). The worst paths there
+are long logic chains inside the sequencer (``u_seq.locked`` to ``u_seq.deepest``, about 60 gates), which run 014
+did not have among its worst. The estimate is now pessimistic rather than optimistic, so the 0.2 ns margin acted
+as about 0.48 ns on this run. The 50 ps agreement holds for run 014 only.
+
 Not done: the placement-stage estimate was not compared (the placed database has no tree, so its endpoints do not
-match), and the per-layer fit was not repeated on another database.
+match), and the cause of run 019's offset (global-route layer assignment against detailed routing, or the clock
+wiring of the tree) was not found.
