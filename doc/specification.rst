@@ -219,6 +219,11 @@ The error of step ``i`` reaches the loop filter at step ``i + 5``. Let ``a`` be 
 ``T'`` and ``r'`` are the state of step ``i + 1``. The new ``r`` depends only on the old ``r``, so the choice of the
 next window is made in one cycle.
 
+Each lane keeps its own registered copy of ``KP`` and ``KI``, loaded every cycle from the sequencer's values. The
+sequencer stands apart from the lanes, and its gain registers fed every lane's shifters directly, which made the
+worst setup paths of runs 016 and 017. The copy lags by one cycle, and the first error of a pass reaches the loop
+filter many cycles after the start, so the extra cycle is never seen.
+
 After the last step of the forward pass the lane applies the errors still in flight (five at LANES = 8, three at
 LANES = 4), one a cycle, with the
 same formulas but without the ``- 0x8000 + T`` part. The result is the handoff state for base ``S + 1``.
@@ -394,6 +399,16 @@ Sizes and margins
   budget for the read-capture register. Their input hold is 0.85 ns (address) and 0.99 ns (data) at slow. A branch
   that clocks the memories at least 0.9 ns before the register leaves adds that time to the read path and covers
   most of the hold, so few delay cells are needed on the memory inputs.
+
+* Parasitics. The flow times every stage with layer resistance and capacitance fitted to sign-off's slow-corner
+  extraction (``flow/layer_rc.tcl``, run 018). On run 014's routed database the global-route timing then agrees with
+  sign-off's on the worst 100 endpoints to 49 ps on average, with a spread of 0.22 ns (one standard deviation).
+  Setup is repaired to a margin of 0.2 ns, which covers one standard deviation, and slew and capacitance to 10%.
+* Port registers. Sign-off holds the registers at ports within 0.5 ns of the mean clock arrival at slow. After the
+  tree, every buffer between a port register more than 0.3 ns late and the root becomes an ``sg13g2_buf_16``, which
+  leaves 0.2 ns for routing. None was more than 0.3 ns early on runs 014 and 019.
+* Clock edges. The limit of 150 ps at typical is about 0.2 ns at slow. After the tree, a leaf whose slowest register
+  edge exceeds 0.16 ns at slow on placement estimates gets a stronger driver.
 
 Clock gating
 ------------
