@@ -428,12 +428,23 @@ Clock gating
    * - checkpoint
      - a save or restore in flight
      - checkpoint controller
+   * - sequencer engine
+     - sequencer not in IDLE, the lane clock tail, or a start
+     - every sequencer register but the servo pin registers and ``armed``
+   * - ring write, one per band
+     - the band takes a word
+     - the band's holding register (word, address, memory)
    * - register groups
      - write to the group
      - read-write registers of ``tre_regs``
+   * - register read data
+     - a read access
+     - the read data hold of ``tre_regs``
 
-Capture, the sequencer, the ring memories and the checkpoint memory are ungated. Every gate is opened by
-``scan_en`` through its test-enable pin.
+Capture, the ring's write and read control, the servo pin registers, ``armed``, the ring memories and the
+checkpoint memory are ungated. In IDLE the sequencer's gated registers hold their values once the lane clock tail
+has run out, so only a start opens their gate there. The sequencer, ring write and register group gates are also
+open while the core is in reset. Every gate is opened by ``scan_en`` through its test-enable pin.
 
 Scan
 ----

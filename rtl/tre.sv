@@ -88,6 +88,10 @@ module tre #(
   logic             clk_ring_read;
   logic             ckpt_gate_enable;
   logic             clk_ckpt;
+  logic             engine_gate_enable;
+  logic             clk_engine;
+  logic [1:0]       write_gate_enable;
+  logic [1:0]       clk_ring_write;
 
   tre_icg u_icg_lane [LANES-1:0] (
     .clk        (clk),
@@ -103,11 +107,25 @@ module tre #(
     .gated_clk  (clk_ring_read)
   );
 
+  tre_icg u_icg_write [1:0] (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_ring_write)
+  );
+
   tre_icg u_icg_ckpt (
     .clk        (clk),
     .enable     (ckpt_gate_enable),
     .test_enable(scan_en),
     .gated_clk  (clk_ckpt)
+  );
+
+  tre_icg u_icg_seq (
+    .clk        (clk),
+    .enable     (engine_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_engine)
   );
 
   // CAPTURE
@@ -141,19 +159,21 @@ module tre #(
   logic [511:0] row_data;
 
   tre_ring u_ring (
-    .clk             (clk),
-    .clk_read        (clk_ring_read),
-    .rst_n           (core_rst_n),
-    .write           (accept),
-    .write_word      (word),
-    .write_index     (accepted),
-    .commit          (commit),
-    .read            (read),
-    .read_row        (read_row),
-    .read_gate_enable(read_gate_enable),
-    .row_load        (row_load),
-    .row_parity      (row_parity),
-    .row_data        (row_data)
+    .clk              (clk),
+    .clk_read         (clk_ring_read),
+    .clk_write        (clk_ring_write),
+    .rst_n            (core_rst_n),
+    .write            (accept),
+    .write_word       (word),
+    .write_index      (accepted),
+    .commit           (commit),
+    .write_gate_enable(write_gate_enable),
+    .read             (read),
+    .read_row         (read_row),
+    .read_gate_enable (read_gate_enable),
+    .row_load         (row_load),
+    .row_parity       (row_parity),
+    .row_data         (row_data)
   );
 
   // SEQUENCER
@@ -201,6 +221,7 @@ module tre #(
     .LANES(LANES)
   ) u_seq (
     .clk                (clk),
+    .clk_engine         (clk_engine),
     .rst_n              (core_rst_n),
     .srv_speed_ok       (srv_speed_ok),
     .srv_speed          (srv_speed),
@@ -216,6 +237,7 @@ module tre #(
     .commit             (commit),
     .fill               (fill),
     .lane_clock_enable  (lane_clock_enable),
+    .engine_gate_enable (engine_gate_enable),
     .lane_kp            (lane_kp),
     .lane_ki            (lane_ki),
     .lane_lock_threshold(lane_lock_threshold),

@@ -53,6 +53,7 @@ module tre_regs
   logic        clk_loop_gain;
   logic        clk_lock_threshold;
   logic        clk_scratch;
+  logic        clk_read_data;
   logic [31:0] scratch;
   logic [31:0] read_value;
 
@@ -216,10 +217,15 @@ module tre_regs
   // READ DATA HOLD
   // The read data has no reset. A core reset that lands after an access but before the port has loaded its result
   // must not replace that result with zeros.
-  always_ff @(posedge clk) begin
-    if (read_access) begin
-      rdata_hold <= read_value;
-    end
+  tre_icg u_icg_read_data (
+    .clk        (clk),
+    .enable     (read_access),
+    .test_enable(scan_en),
+    .gated_clk  (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    rdata_hold <= read_value;
   end
 
 endmodule

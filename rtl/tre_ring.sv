@@ -2,12 +2,14 @@
 module tre_ring (
   input  logic          clk,
   input  logic          clk_read,        // gated, read capture and links
+  input  logic [1:0]    clk_write,       // gated by band, write holding registers
   input  logic          rst_n,
 
   input  logic          write,
   input  logic [63:0]   write_word,
   input  logic [11:0]   write_index,
   output logic          commit,          // a word is written at the coming edge
+  output logic [1:0]    write_gate_enable,
 
   input  logic          read,
   input  logic [8:0]    read_row,
@@ -33,6 +35,7 @@ module tre_ring (
     logic take;
 
     assign take = write && write_index[2] == band[0];
+    assign write_gate_enable[band] = take || !rst_n;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -44,12 +47,13 @@ module tre_ring (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The band's gate opens only for a word it takes, and in reset as in the register file.
+    always_ff @(posedge clk_write[band] or negedge rst_n) begin
       if (!rst_n) begin
         pending_word[band] <= '0;
         pending_address[band] <= '0;
         pending_memory[band] <= '0;
-      end else if (take) begin
+      end else begin
         pending_word[band] <= write_word;
         pending_address[band] <= write_index[11:3];
         pending_memory[band] <= write_index[1:0];

@@ -5,6 +5,7 @@ module tre_seq
   parameter int LANES = 8
 ) (
   input  logic            clk,
+  input  logic            clk_engine,         // gated, all but the servo pins and armed
   input  logic            rst_n,
 
   input  logic            srv_speed_ok,
@@ -24,6 +25,7 @@ module tre_seq
   input  logic [12:0]     fill,
 
   output logic            lane_clock_enable,
+  output logic            engine_gate_enable,
   output logic [3:0]      lane_kp,
   output logic [3:0]      lane_ki,
   output logic [15:0]     lane_lock_threshold,
@@ -115,7 +117,7 @@ module tre_seq
   logic [11:0] depth_limit;
   logic [15:0] base_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       fill_start <= '0;
       depth_limit <= '0;
@@ -206,7 +208,7 @@ module tre_seq
   // OVERWRITE GUARD
   // front_count is the next step's index plus the words committed since the start, both as of this cycle, so that
   // adding the word written at the coming edge gives i + D for the cycle in which the step is presented.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       front_count <= '0;
     end else if (start_now) begin
@@ -225,7 +227,7 @@ module tre_seq
   assign backward_end = sweep_now && backward && !priming && !limits_ok;
   assign forward_last = sweep_now && !backward && ending && sweep_pos == end_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       half <= 1'b0;
       reading <= 1'b0;
@@ -315,7 +317,7 @@ module tre_seq
 
   assign repeat_shift = TRACKS > 1 && shift && !track;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       shift <= 1'b0;
       step <= 1'b0;
@@ -340,7 +342,7 @@ module tre_seq
   end
 
   // ROW READS AND SAVES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       read <= 1'b0;
       read_row <= '0;
@@ -366,7 +368,7 @@ module tre_seq
   logic            any_locked;
   logic [2:0]      restore_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       seek_cycle <= '0;
     end else if (state == ST_SEEK) begin
@@ -376,7 +378,7 @@ module tre_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       locked <= '0;
       locked_j <= '0;
@@ -398,7 +400,7 @@ module tre_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       deepest <= '0;
       any_locked <= 1'b0;
@@ -413,7 +415,7 @@ module tre_seq
   assign forward_go = state == ST_SEEK && seek_cycle == SEEK_END && any_locked;
   assign restore_next = 3'(seek_cycle - SEEK_RESTORE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       restore <= 1'b0;
       restore_track <= '0;
@@ -428,7 +430,7 @@ module tre_seq
   end
 
   // PASS INITIALIZATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       pass_init <= 1'b0;
       forward_init <= 1'b0;
@@ -447,7 +449,7 @@ module tre_seq
   // HANDOFF
   logic [3:0] handoff_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       handoff_count <= '0;
       hnd_valid <= 1'b0;
@@ -469,7 +471,7 @@ module tre_seq
   assign hnd_lag = hnd_valid && any_locked ? lag_now : 6'd0;
 
   // STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
     end else begin
@@ -508,7 +510,7 @@ module tre_seq
   // return to rest.
   logic [1:0] idle_tail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       idle_tail <= '0;
     end else if (state == ST_HANDOFF && handoff_count == 4'd0) begin
@@ -520,8 +522,13 @@ module tre_seq
 
   assign lane_clock_enable = state != ST_IDLE || idle_tail != 2'd0;
 
+  // ENGINE CLOCK
+  // In IDLE every register but the servo pins and armed holds its value once the lane tail has run out, and only
+  // the start changes them, so their clock stops there. The gate is also open in reset, as in the register file.
+  assign engine_gate_enable = lane_clock_enable || start_now || !rst_n;
+
   // STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       turnarounds <= '0;
       last_locked <= '0;
