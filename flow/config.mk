@@ -79,11 +79,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_FLOW)/repair.tcl
 export TRE_FLOW_SDC = $(TRE_FLOW)/tre_flow.sdc
 # Repair keeps margins for what the estimates miss: on the calibrated parasitics, global-route slack of the worst
-# 100 endpoints spread by 0.22 ns (one standard deviation) around sign-off's; slew and capacitance keep 10%.
+# 100 endpoints spread by 0.22 ns (one standard deviation) around sign-off's. Memory inputs, held to 0.595 ns at
+# slow, came out of routing with up to 1.45 times their global-route slew on the ring and 1.75 times on the
+# checkpoint memory (run 019, 34 pins over), so slew keeps 40%; capacitance missed by up to 24% and keeps 25%.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.2
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # ROUTING

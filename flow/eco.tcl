@@ -162,14 +162,15 @@ foreach candidate [concat $branches $leaves] {
 puts "eco: $clock_resized clock buffers resized, $clock_buffers added"
 
 # REPAIR
-# Slew and capacitance twice, with margins of 10% and then 20%: one pass left 2 slew and 10 capacitance misses on
-# the parasitics of run 012, the second none and one at the limit. Then hold, then setup with hold kept. New and
+# Slew and capacitance twice, with margins of 20% and then the flow's 40% and 25%: one pass left 2 slew and 10
+# capacitance misses on the parasitics of run 012, and with 10% and 20% the memory inputs that a round repaired came
+# out of its routing up to 1.26 times over the limit again (run 019). Then hold, then setup with hold kept. New and
 # rerouted nets are timed on estimates until signoff extracts again. Setup keeps 0.3 ns, since the routed wires of
 # each round came out 0.4 to 0.55 ns worse than their estimates (runs 015, 016); hold keeps 0.1 ns.
 set setup_margin 0.3
 set hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 40 -cap_margin 25 -verbose
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
