@@ -82,6 +82,7 @@ set added {}
 set new_names [dict create]
 set removed 0
 set diodes 0
+set gained [dict create]
 foreach line $lines {
     set fields [split $line "\t"]
     switch -- [lindex $fields 0] {
@@ -125,6 +126,7 @@ foreach line $lines {
             set net [find_net [lindex $fields 3]]
             $iterm connect $net
             touch $net
+            if {[$iterm isInputSignal]} { dict lappend gained [$net getName] [join [lrange $fields 1 2] /] }
         }
     }
 }
@@ -139,8 +141,91 @@ foreach name [dict keys $touched] {
         incr empty
     }
 }
+
+# FANOUT OF THE TOUCHED NETS
+# The patch takes the nearest copy of each signal, so the new cells of one cone can pile onto a single net past the
+# kit's fanout limit of 8. Such a net keeps its own loads, and the loads that the patch added move to buffers placed
+# among them. A load of the database moves too only where the driver would still be over the limit. Clock nets are
+# left alone, because their leaves are already held to the limit when the new registers join them.
+set fanout_limit 8
+set buffer_master [$db findMaster sg13g2_buf_2]
+set buffers 0
+set buffered 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set ports [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+    set new_loads {}
+    if {[dict exists $gained $name]} { set new_loads [dict get $gained $name] }
+    set kept {}
+    set moving {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        if {$pin eq "CLK"} { set clock 1 }
+        if {"[$inst getName]/$pin" in $new_loads} {
+            lappend moving $iterm
+        } else {
+            lappend kept $iterm
+        }
+    }
+    set loads [expr {[llength $kept] + [llength $moving] + $ports}]
+    if {$clock || $loads <= $fanout_limit} continue
+
+    # Loads of the database nearest the new ones go first.
+    set points [lmap iterm [expr {[llength $moving] ? $moving : $kept}] {[$iterm getInst] getLocation}]
+    set x0 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set y0 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    set kept [lsort -command [list apply {{x0 y0 a b} {
+        lassign [[$a getInst] getLocation] xa ya
+        lassign [[$b getInst] getLocation] xb yb
+        set distance [expr {(abs($xa - $x0) + abs($ya - $y0)) - (abs($xb - $x0) + abs($yb - $y0))}]
+        expr {$distance < 0 ? -1 : $distance > 0}
+    }} $x0 $y0] $kept]
+    while {[llength $kept] + $ports + ([llength $moving] + $fanout_limit - 1) / $fanout_limit > $fanout_limit} {
+        lappend moving [lindex $kept 0]
+        set kept [lrange $kept 1 end]
+    }
+
+    # Groups of at most 8 in order of x, each behind a buffer at its centre.
+    set groups [expr {([llength $moving] + $fanout_limit - 1) / $fanout_limit}]
+    set moving [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $moving]
+    set size [expr {([llength $moving] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $moving]} {incr start $size} {
+        set group [lrange $moving $start [expr {$start + $size - 1}]]
+        set buffer_name ${eco}_fanout_$buffers
+        set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+        set output [odb::dbNet_create $block ${buffer_name}_X]
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x / double([llength $group])}]
+            set y [expr {$y + $load_y / double([llength $group])}]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        touch $output
+        lappend added $buffer
+        dict set new_names $buffer_name 1
+        incr buffers
+    }
+    puts [format "%s: %s had %d loads, %d moved behind %d buffers" $eco $name $loads [llength $moving] $groups]
+    incr buffered
+}
+
 global_connect
-puts "$eco: [llength $added] cells added, $removed removed ($diodes antenna diodes), $empty nets emptied"
+puts "$eco: [llength $added] cells added ($buffers fanout buffers on $buffered nets), $removed removed\
+    ($diodes antenna diodes), $empty nets emptied"
 
 # PLACEMENT
 # Only the new cells are placed; every other cell is locked where it stands.
