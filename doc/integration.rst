@@ -152,8 +152,8 @@ share no state, so they may take separate resets and separate register ports.
 
 The block's clock trees start at the ``clk`` and ``reg_clk`` pins. The memories are clocked from an early branch
 ahead of the registers, so the core tree spans a wide range of insertion delays. The models carry the range as clock tree paths on the clock
-pins, and the mean arrival at the registers is what the port budgets count from (below). Figures from the views run
-of revision ``eco2``, with an ideal edge at the pins:
+pins, and the mean arrival at the registers is what the port budgets count from (below). Figures from the views of
+run 021 (variant ``eco2``), with an ideal edge at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -163,19 +163,19 @@ of revision ``eco2``, with an ideal edge at the pins:
      - ``clk`` tree, min to max
      - ``reg_clk`` mean arrival
    * - slow
-     - 2.962 ns
-     - 0.604 to 4.037 ns
-     - 0.497 ns
+     - 3.028 ns
+     - 1.361 to 3.760 ns
+     - 0.495 ns
    * - typical
-     - 1.873 ns
-     - 0.394 to 2.637 ns
-     - 0.313 ns
+     - 1.910 ns
+     - 0.867 to 2.382 ns
+     - 0.311 ns
    * - fast
-     - 1.269 ns
-     - 0.279 to 1.808 ns
-     - 0.213 ns
+     - 1.288 ns
+     - 0.596 to 1.603 ns
+     - 0.212 ns
 
-The ``clk`` pin presents 196 fF and ``scan_mode`` 207 fF at the slow corner, against 3 to 5 fF for most inputs.
+The ``clk`` pin presents 173 fF and ``scan_mode`` 214 fF at the slow corner, against 3 to 5 fF for most inputs.
 
 Port budgets
 ------------
@@ -265,8 +265,7 @@ block's 5% derates came out identical. ``make views-check`` times the flat block
 and a top that holds the model as a macro, with the same port constraints counted from the clock pins. It compares
 the worst setup and hold slack at every port, once without derates and once with the block's 5% derates on both.
 The tolerance is 20 ps. A derate on the model reaches only its clock-to-output arcs, so with derates only the
-outputs are compared, and the inputs show how much the model overstates their slack. Results of the views run of
-revision ``eco2``:
+outputs are compared, and the inputs show how much the model overstates their slack. Results on run 021:
 
 .. list-table::
    :header-rows: 1
@@ -278,21 +277,21 @@ revision ``eco2``:
      - Input slack overstated with derates (setup, hold)
    * - slow
      - 1,050
-     - 6.3 ps
-     - 6.6 ps
-     - 375 ps, 314 ps
+     - 6.4 ps
+     - 6.7 ps
+     - 256 ps, 223 ps
    * - typical
      - 1,050
-     - 6.0 ps
      - 6.3 ps
-     - 230 ps, 199 ps
+     - 6.6 ps
+     - 161 ps, 139 ps
    * - fast
      - 1,050
-     - 5.4 ps
-     - 5.7 ps
-     - 152 ps, 135 ps
+     - 6.2 ps
+     - 6.5 ps
+     - 107 ps, 94 ps
 
-The largest difference is at ``reg_rdata[27]`` in every row. A chip that times the engines with the derates of the
+The largest difference is at ``hnd_lag[2]`` or ``hnd_lag[4]`` in every row. A chip that times the engines with the derates of the
 block's sign-off can therefore apply ``set_timing_derate -cell_delay`` to the models for the outputs. For the inputs
 it must keep the overstatement above as margin, or leave the block's input paths to flat timing with the netlist
 and its parasitics.
@@ -308,8 +307,9 @@ What the views leave out
 ------------------------
 
 * Paths inside the block. The models hold port arcs only. The block's own timing takes the netlist and its
-  parasitics, and the block is not signed off (its worst setup slack at the slow corner is -0.302 ns, as the
-  read-back below finds).
+  parasitics. The block is not signed off: run 021 meets setup and hold (worst setup slack +0.145 ns at slow, as
+  the read-back below finds) but misses the clock edge limit on 16 capture registers and the slew and
+  capacitance limits on 4 pins.
 * On-chip variation, as above, and crosstalk. The parasitics hold coupling capacitance as sign-off extracts it, and no
   view holds a noise model.
 * Shift mode. The models are functional only, so shift timing at the chip uses ``sdc/tre_shift.sdc`` with the
@@ -329,7 +329,7 @@ tool error or a port that one side times and the other does not fails the check.
 
    * - Check
      - What it does
-     - Result of the views run of ``eco2``
+     - Result on run 021
    * - layout
      - reads the GDS with KLayout: one top cell ``tre``, the outline equal to the abstract's, eight ring and one
        checkpoint memory, no empty cell, one label for every abstract pin, each on its pin
@@ -337,7 +337,7 @@ tool error or a port that one side times and the other does not fails the check.
    * - netlists, parasitics and constraints
      - links ``netlist/tre_pg.v`` against the LEF, checks that every supply pin is on ``VDD`` or ``VSS``, reads the
        slow parasitics and each mode's written constraints, and finds the database's own worst slack within 1 ps
-     - pass, 49,268 instances. Worst setup and hold slack -0.302 ns and 0.238 ns in func, 3.349 ns and 0.238 ns
+     - pass, 47,263 instances. Worst setup and hold slack 0.145 ns and 0.279 ns in func, 3.148 ns and 0.279 ns
        in shift, as on the database
    * - parasitics
      - every driver with a load in ``netlist/tre.v`` is annotated at each corner
@@ -349,13 +349,13 @@ tool error or a port that one side times and the other does not fails the check.
      - pass, 531 signal pins, 22 ``VDD`` and 23 ``VSS`` straps
    * - model timing
      - compares the model with the flat block at every port and corner, as above
-     - pass, at most 6.6 ps apart
+     - pass, at most 6.7 ps apart
 
 ``make views-check-broken`` must fail the model check three times: on a model with the clock-to-output of
 ``rpl_data[63]`` 10% slower and the setup and hold of ``smp_data[0]`` 100 ps longer
 (``tests/cases/views_broken.py``), on a table with a cut line, and on a missing table. It did, with the four
-spoiled arcs 100 to 405 ps off.
+spoiled arcs 100 to 433 ps off on run 021.
 
-From an empty folder on this machine, ``make views`` took about 8 minutes for ``eco2``, most of it in sign-off's
+From an empty folder on this machine, ``make views`` took about 8 minutes for ``eco2`` of run 016, most of it in sign-off's
 extraction (4 minutes), the three model sessions (2 minutes) and the two constraint sessions (1.5 minutes), and
 ``make views-check`` another 4.5 minutes.
