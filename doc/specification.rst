@@ -403,12 +403,16 @@ Sizes and margins
 * Parasitics. The flow times every stage with layer resistance and capacitance fitted to sign-off's slow-corner
   extraction (``flow/layer_rc.tcl``, run 018). On run 014's routed database the global-route timing then agrees with
   sign-off's on the worst 100 endpoints to 49 ps on average, with a spread of 0.22 ns (one standard deviation).
-  Setup is repaired to a margin of 0.2 ns, which covers one standard deviation, and slew and capacitance to 10%.
+  Setup is repaired to a margin of 0.2 ns, which covers one standard deviation. Slew is repaired to 40% and
+  capacitance to 25%, since long nets to memory inputs came out of routing with up to 1.75 times their global-route
+  slew (run 019).
 * Port registers. Sign-off holds the registers at ports within 0.5 ns of the mean clock arrival at slow. After the
   tree, every buffer between a port register more than 0.3 ns late and the root becomes an ``sg13g2_buf_16``, which
   leaves 0.2 ns for routing. None was more than 0.3 ns early on runs 014 and 019.
 * Clock edges. The limit of 150 ps at typical is about 0.2 ns at slow. After the tree, a leaf whose slowest register
-  edge exceeds 0.16 ns at slow on placement estimates gets a stronger driver.
+  edge exceeds 0.16 ns at slow on placement estimates gets a stronger driver, and registers still over it get a
+  repeater for each group of up to six within 100 um. On long leaf nets the estimate gave edges up to 2.05 times
+  faster than routing made them (run 021), so this limit does not yet catch every slow register.
 
 Clock gating
 ------------

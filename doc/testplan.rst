@@ -562,7 +562,7 @@ equivalence did not finish within its time for any of them, so they remain liste
 Two RTL changes came after run 016, each with its own report as the reason: a registered copy of the loop gains in
 every lane (commit 0df1589) and the clock gates of the sequencer, the ring's write holding registers and the read
 data hold (commit 556b9d8, run 020). No test was changed for them. With the gates, the bench passes all ten runs and
-sign-off's function checks give:
+sign-off's function checks (``--only lock,design,bench,coverage,mutants``, two cores) give:
 
 .. list-table:: Sign-off coverage and mutants with the idle clock gates, ``LANES = 4``
    :header-rows: 1
@@ -583,8 +583,10 @@ sign-off's function checks give:
      - 18 of 20 caught, 5 proved equivalent, 1 set aside
      - 14 of 20
 
-The draw changes with the RTL. Its three survivors are bit 12 of ``read_pos`` at the start, ``local_pass_init``
-inverted in ``snap_locked`` and ``local_shift`` stuck at 1 in lane 2, each argued equivalent in the table above. A
+The draw changes with the RTL and between runs. Its three survivors are bit 12 of ``read_pos`` at the start,
+``local_pass_init`` inverted in ``snap_locked`` and ``local_shift`` stuck at 1 in lane 2. The full sign-off of run
+021 on the same RTL caught 28 of 30 (1 set aside) and 18 of 20 (5 proved equivalent, 1 set aside); its survivors
+are those three and bit 4 of ``recorded_j`` at the pass start. All four are argued equivalent in the table above. A
 gate that stayed shut when a register had to change would show as a wrong symbol or handoff in every run that has a
 turnaround, since the gated registers include the sequencer's state and step counters.
 

@@ -30,6 +30,9 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 016 two ECO rounds     signoff      -0.302    -2.80      met        0         0      810,370
 017 ECO, port regs     signoff      -0.219    -1.29      met        --        --     --
 018 RC correlation     global route -0.801    --         --         --        --     --
+019 calibrated flow    signoff      -0.094    -0.38      met        0         --     785,976
+020 idle clock gates   signoff      +0.145    0.0        met        0         --     --
+021 margins, edges     signoff      +0.145    0.0        met        0         0      786,406
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -38,9 +41,11 @@ deck in signoff, and area is signoff's cell area without fill. After the clock t
 of -0.336 and -0.006 ns with hold met at both corners; their records give the figures of every stage.
 
 Run 014's figures are those of signoff's parasitics read by the first ECO round (the flow's own database was not
-judged in full), and its global route had no overflow. Runs 015 and 017 ran only the checks that an ECO moves.
+judged in full), and its global route had no overflow. Runs 015 and 017 ran only the checks that an ECO moves. The
+sign-off runs of 019 and 020 ended before DRC (019 was stopped to free the cores, 020's process ended without a
+verdict), so their rows come from the checks that had finished.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 016; that command generates it.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 021; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 

@@ -6,79 +6,82 @@ tape reversal its replay lanes recover timing backward through the ring, save lo
 forward from the earliest locked checkpoint at 2.5 times tape rate, and hand phase and frequency to the detector's
 forward loops.
 
-![Final layout, run 016](runs/img/016-final-layout.png)
+![Final layout, run 021](runs/img/021-final-layout.png)
 
-The picture is the routed block of run 016: eight ring memories in three rows and the checkpoint memory under ring 3
+The picture is the routed block of run 021: eight ring memories in three rows and the checkpoint memory under ring 3
 (grey), one opening in row M between ring 3 and ring 4, the lanes of band A above row M and of band B below it
 (one colour a lane), the sequencer and register file in the north gap, and the output registers at the east edge.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst), the
-test plan in [doc/testplan.rst](doc/testplan.rst) and the run records in [runs/](runs/).
+[doc/interface.rst](doc/interface.rst), chip integration in [doc/integration.rst](doc/integration.rst), the review
+findings in [doc/design_review.rst](doc/design_review.rst), the test plan in [doc/testplan.rst](doc/testplan.rst)
+and the run records in [runs/](runs/).
 
 ## Status
 
-The block is **not signed off**. Run 016 is `make signoff` from a clean checkout: synthesis to GDS at the refixed
-outline (run 014, commit 102569e, whose flow inputs commit 84e8c82 leaves unchanged), then at commit 84e8c82 two rounds of the timing ECO on the routed database, `signoff run
-signoff/tre.toml --record` in both modes at every corner, and our own checks. SIGNOFF FAIL: 24 checks pass; routing, LVS and record failed only on pending rows that no longer
-failed (run 013's short, the record), since removed; slack, clocks and electrical fail as below. DRC, LVS,
-routing, antenna, IR, power, hold and every function check pass. Open are setup (-0.302 ns on 14 endpoints), slew
-on 4 pins and capacitance on 5 pins at slow, the clock slew of 1 register and the port skew of 21 read-capture
-registers, which the first ECO round caused. Each is listed in [signoff/pending](signoff/pending) with its figure
-and cause. RTL freeze is declared at commit 9f0ebef (below). The ECO script has changed since run 016 (repeaters
-for slow registers that are not at ports only, 0.3 ns setup margin). Run 017 is that script's two rounds on run
-014's database, judged by the checks that an ECO moves only: setup -0.219 ns on 17 endpoints, slew passes,
-capacitance on 16 pins at slow, port skew 0.551 ns on 18 registers, the clock slew of 1 register at a port;
-routing and antenna pass. `make signoff` now runs that script; its full sign-off has not run.
+The block is **not signed off**. The figures below come from run 021, `make signoff` from a clean checkout at commit
+4a4cf0f (the RTL with the idle clock gates, the flow with the fitted parasitics of run 018, the memory-input margins
+and the tree-stage clock-edge repeaters), unless a row names another run. Later commits change only documents and
+the ECO layout script. SIGNOFF FAIL on two checks: the clock edges of 16 capture registers (217.3 ps against 150 at
+typical) and, at slow, the slew of one checkpoint memory input (0.620 ns against 0.595) and the capacitance of
+three pins (327.8 fF against 300). Setup and hold are met at every corner in both modes. Each miss is in
+[signoff/pending](signoff/pending) with its cause.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| lane throughput | at least 995 stored samples per lane per 1,000 cycles | 1000.0 | bench `workload`, LANES = 4 |
+| lane throughput | at least 995 stored samples per lane per 1,000 cycles | 1000.0 | bench `workload`, LANES = 4, run 021 signoff |
 | loop latency | at most 7 cycles | 7 (6 at LANES = 8) | bench, bit-exact against the model with 3 steps of loop delay |
 | catch-up | about 6,830 cycles at LANES = 8, lanes/8 of that rate at 4 | 39,311 cycles | bench `workload`, LANES = 4 |
-| cell count | about 32,000; LANES set nearest | 33,827 logic cells at LANES = 4 (41,589 at 8); signoff counts 45,689 synthesized cells | runs 000, 010 |
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup -0.302 ns at slow on 14 endpoints after two ECO rounds (-0.773 ns before them) | runs 016 and 014, signoff |
-| hold | met at every corner | met in both modes at every corner | run 016, signoff |
-| timing-error stage | 1.0 ns more slack than the rest, for ECO A | 3.27 to 3.78 ns more than the rest of each lane on extracted parasitics | run 016, `make stage-report` |
-| outline | about 1.6 : 1 at 46% utilization | core 2,690 x 1,678 um, 1.60 : 1; 46.1% routed before the ECO, 46.5% after it | runs 014 and 016, `scripts/check_floorplan.py` |
-| memory clock lead | at least 0.9 ns at slow | every memory leads its registers by 1.73 ns or more (worst mean lead 2.22 ns) after two ECO rounds, with parasitics; no delay cell or hold buffer on a memory input | run 016, `make clock-lead` |
-| row-M opening | crossing signals fit the free tracks | one opening of 1,121 um, no global-route overflow (1,162 signals at 37% of the tracks of the 1,070 um opening of run 009) | runs 014 and 009 |
-| leaf fanout near the sequencer and register file | at most 6 (DR-9) | 120 of 122 leaves at 6 or less; the two leaves of the gated start_fill register group have 7 | run 014, `flow/report_clock.tcl` |
-| scan | full scan, 9 chains, none crossing domains, buffered ports | 8 chains of 679 or 680 on clk, 127 on reg_clk, 18 port buffers; flush passed on every chain of the routed netlist | run 016, `make scan-flush` |
-| idle power | at most 15% of full-load replay | 17.3% on the routed netlist with parasitics (17.6% in run 012; 19.2%, 17.3% and 15.3% with the three clock trees of run 011, without parasitics) | run 016, `make idle-power` |
-| power | measured | 72.5 mW at typical on the full-load workload (88.0 mW with the free clock tree of run 010) | run 016 signoff |
-| static IR drop | within 3% per rail | 0.16% VDD, 0.15% VSS | run 016 signoff |
-| DRC, LVS, antenna, routing | clean | DRC 0 violations (862 rules, 91 min); LVS, antenna and routing pass | run 016, signoff |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20; the five survivors are argued equivalent in the test plan | `signoff run --only mutants`, in CI |
-| coverage | 90% of lines and branches | 100% lines (787), 99.7% branches (337 of 338) at LANES = 4; in CI | `signoff run --only coverage` |
+| cell count | about 32,000; LANES set nearest | 33,827 logic cells at LANES = 4 (41,589 at 8) in runs 000 and 010; sign-off counts 45,335 synthesized cells | run 021 signoff |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup met, worst slack +0.145 ns at slow (func); +0.154 ns on the flow's own result before the ECO rounds | run 021 signoff |
+| hold | met at every corner | met in both modes at every corner, worst +0.059 ns at fast | run 021 signoff |
+| clock edges | at most 150 ps at typical | 217.3 ps on u_capture.word[37], 16 capture registers over | run 021 signoff |
+| port skew | port registers within 0.5 ns of the mean arrival | 0.222 ns; our check reads offsets of -0.165 to +0.233 ns on the flow's parasitics | run 021 signoff, `make port-clock` |
+| slew, capacitance, fanout | within limits at every corner | slew 1 pin and capacitance 3 pins at slow; fanout clean | run 021 signoff |
+| timing-error stage | 1.0 ns more slack than the rest, for ECO A | 2.78 to 3.34 ns more than the rest of each lane on extracted parasitics | run 021, `make stage-report` |
+| outline | the die of 4.60e6 to 4.65e6 um2, about 1.6 : 1 at 46% utilization | die 2,719.68 x 1,708.56 um (4,646,736 um2); core 2,690 x 1,678 um, 1.60 : 1; 46.0% routed (784,817 um2 of standard cells) | run 021 signoff, `scripts/check_floorplan.py` |
+| memory clock lead | at least 0.9 ns at slow | every memory leads its registers by 1.186 ns or more with parasitics; no delay cell at a memory input | run 021, `make clock-lead` |
+| row-M opening | crossing signals fit the free tracks | one opening of 1,121 um, no global-route overflow | runs 021 and 009 |
+| leaf fanout near the sequencer and register file | at most 6 (DR-9) | every leaf at 6 or fewer after the tree stage splits the 7-register start_fill leaf | run 021, `flow/port_clock.tcl` and `make port-clock` |
+| scan | full scan, 9 chains, none crossing domains, buffered ports | 8 chains of 683 or 684 on clk, 127 on reg_clk; flush passed on all 5,597 scan flops of the routed netlist | run 021, `make scan-flush` |
+| idle power | at most 15% of full-load replay | 11.0% on the routed netlist with parasitics (17.3% in run 016, before the clock gates of run 020) | run 021, `make idle-power` |
+| power | measured | 70.4 mW at typical on the full-load workload | run 021 signoff |
+| static IR drop | within 3% per rail | 0.12% and 0.14% of the supply (1.46 and 1.74 mV) | run 021 signoff |
+| DRC, LVS, antenna, routing | clean | DRC 0 violations (862 rules, 44 min); LVS, antenna (0 nets) and routing (0 violations) pass | run 021 signoff |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20; the survivors are argued equivalent in the test plan | run 021 signoff, and in CI |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches at LANES = 4 | run 021 signoff, and in CI |
 
-What is closed: the specification and interface, the design review table, the RTL of every unit at LANES = 4 and 8
-(frozen), the reference model and the self-checking testbench (ten runs, bit-exact at both lane counts), the
-constraints of both modes, the floorplan, pin, grid, scan-swap, scan-port, clock-tree and placement scripts, global
-and detailed routing without overflow or violation, the timing ECO stage on the routed database, the GDS, hold at
-every corner, DRC, LVS, and our own scan-flush, four-state, floorplan and clock-lead checks.
+What is closed: the specification and interface, the design review table, the RTL of every unit at LANES = 4 and 8,
+the reference model and the self-checking testbench (ten runs, bit-exact at both lane counts), the constraints of
+both modes, the floorplan, pin, grid, scan, clock-tree and placement scripts, the flow's parasitics fitted to
+sign-off's extraction (run 018), global and detailed routing without overflow or violation, the timing ECO stage on
+the routed database, setup and hold at every corner, port skew, idle power, DRC, LVS, and our own scan-flush,
+four-state, floorplan, clock-lead, port-clock and leaf-fanout checks, each with its failing case.
 
 What is open, each with its figure:
 
-- The sign-off misses of run 016, listed in [signoff/pending](signoff/pending): setup -0.302 ns on 14 endpoints,
-  slew on 4 pins and capacitance on 5 at slow, the clock slew of one checkpoint register (208.8 ps against 150 at
-  typical), and the port skew of 21 read-capture registers (0.945 ns against 0.5 at slow). Each ECO round times its
-  new wiring on placement estimates, and the routed wires cost 0.4 to 0.5 ns of setup against them (runs 015,
-  016). The port skew comes from a clock repeater that the first round put on a whole register-file branch. The
-  script of run 017 spares the registers at ports: port skew falls to 0.551 ns on 18 registers and setup to
-  -0.219 ns, while capacitance rises to 16 pins and one read-capture register keeps a 213 ps clock edge. The
-  read-capture registers' clock spread is the tree's own, and mending it means moving their leaf buffers.
-- Idle power is 17.3% of full-load replay (run 016) (limit 15%); three clock trees were tried (run 011), and the ungated
-  sequencer, capture and ring write side, which the plan keeps ungated, bound it.
-- DR-9: two leaves of the gated start_fill register group carry 7 registers (limit 6).
-- Detailed routing needs two antenna rounds in the flow and three in each ECO round (6 to 10 minutes each).
+- Clock edges of 16 capture registers, 217.3 ps against 150 at typical (run 021). They hang on level-5 nets of the
+  register tree whose buffer stands 260 to 525 um away. The tree stage's placement estimate read 0.120 to 0.154 ns
+  for them at slow, under its limit of 0.16 ns, while routing made them up to 2.05 times slower; the ECO rounds
+  leave the clock of port registers alone. Three attempts: the ECO repeaters of runs 015 to 017 (port skew broke),
+  the port-register clock step of run 019 (passed there, 110.6 ps, but the tree of run 020 put the capture registers
+  on a long net), and the tree-stage repeaters of run 021 (16 registers left). The next step is the tree-stage limit
+  at 0.11 ns on estimates, which takes 113 registers on run 021's tree.
+- Slew of one checkpoint memory input at slow (0.620 ns against 0.595) and the capacitance of three pins at slow
+  (327.8 fF against 300), left by the second ECO round's routing; run 019 had 23 and 4 pins.
+- The functional ECOs are laid on run 021's base by scripts (ECO A 148 cells added and 77 removed; ECO B on top),
+  but the ECO revision's sign-off has not run in full, and release 1.0 waits for both revisions to sign off.
 
-## RTL freeze
+## RTL changes since freeze
 
-RTL freeze is declared at commit 9f0ebef, the last commit that changed `rtl/`. The full runs (010 to 016) called for
-no RTL change: the row-M overflow was a router limit (run 009), and the setup, slew and clock misses come from
-repair on estimates, which the timing ECO on the routed database takes up. Later RTL changes need a reason from a
-report, a review or a failing test. Coverage is measured in CI from here on (`signoff run --only coverage`).
+RTL freeze was declared at commit 9f0ebef. Two changes came later, each for a report:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 0df1589 | each lane keeps a registered copy of the loop gains | the worst setup paths of runs 016 and 017 ran from the sequencer's gain registers across the die into every lane's shifters |
+| 556b9d8 | clock gates for the sequencer's engine registers, each ring band's write holding register and the read data hold | run 016's power table (runs/power-016.rst): the ungated sequencer took 4.1 and the ring's write holding registers 2.6 of the 12.3 mW of idle power, 17.3% of full load against 15%; 11.0% with the gates (run 020) |
+
+The bench, coverage and mutants checks pass on both (runs 019 and 020, and CI).
 
 ## Outline
 
@@ -105,8 +108,13 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/tre.toml` and our own checks with their failing cases (about four hours on 8 cores, run 016; outside CI) |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/tre.toml` and our own checks with their failing cases (about three and a half hours on 8 cores, run 021; outside CI) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
+| `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
+| `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
+| `make views`, `make views-check`, `make views-check-broken` | the hand-off views of a routed revision (`VIEW_VARIANT`, default `eco2`): GDS, LEF abstract, netlists, SPEF and Liberty models per corner, SDC per mode, pin order; their read-back and the model-against-flat check (doc/integration.rst) |
+| `make eco-rtl`, `make eco-bench` | the ECO A and A+B copies of the RTL, model and cases (eco/a, eco/b) and the bench on the base and both copies |
+| `make eco-a`, `make eco-ab` | the functional ECOs on the routed base: synthesis of the patched RTL and the cone import into `eco2`'s final database (variants `eco_a`, `eco_ab`) |
 
 `build/` holds every output. Point it at a cache folder before the first build, for example
 `ln -s /var/cache/argonaut-tre/build build`.
