@@ -75,7 +75,10 @@ First review
      - The flag goes on the sequencer's ungated leaf, kept at a fanout of 6 or less, with free sites and a scan
        insertion point.
      - clock tree report of that leaf; run 012: 117 of the 119 leaves that clock the sequencer and register file
-       have 6 sinks or fewer; the two leaves of the gated start_fill register group have 7 (open)
+       have 6 sinks or fewer; the two leaves of the gated start_fill register group have 7. Since run 019 the tree
+       stage splits any leaf over 6, and run 021 has none of 1,195 (``make port-clock``). With the sequencer's
+       engine clock gated (run 020), its ungated registers share three leaves with the core reset synchronizer, and
+       ECO B's four flops take two free places on each of two of them
 
 Second review
 -------------

@@ -78,7 +78,9 @@ exceptions, constrained, sdc, macros, gatesim, routing (0 violations), power (70
     func  typ   setup +2.280 ns  hold +0.129 ns      shift typ   setup +5.299 ns  hold +0.129 ns
     func  fast  setup +2.773 ns  hold +0.059 ns      shift fast  setup +6.498 ns  hold +0.059 ns
 
-Own checks on ``eco2``::
+Own checks on ``eco2``. ``scripts/signoff.sh`` ended with ``13 passed, 1 failed``, the failure being the sign-off
+run; each check's failing case failed as it must. The power table by unit and cell class is ``runs/power-021.rst``
+(idle 7.53 mW against 12.27 in run 016, the clock tree 4.59 against 6.78 and registers 1.77 against 4.06)::
 
     idle_power: PASS, idle standard-cell power is 11.0% of full-load replay
     scan_flush: PASS, 9 chains shift 5597 flops intact
