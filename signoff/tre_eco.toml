@@ -19,12 +19,13 @@ gds = "build/flow/results/ihp-sg13g2/tre/$variant/6_final.gds"
 
 # FROZEN LAYOUT
 # Ports, pins, their order, the outline and the clock tree stay as in the base's final database. ECO B's four
-# flip-flops are new sinks of the sequencer's ungated leaf. The netlist and logic change with the function.
+# flip-flops are new sinks of two ungated core-clock leaves beside the sequencer. The netlist and logic change with
+# the function.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/tre/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["*unlocked_flag*", "*unlocked_track*"]
-reason = "ECO B adds the flag and its track number, four flip-flops on the sequencer's ungated clock leaf"
+reason = "ECO B adds the flag and its track number, four flip-flops on two ungated core-clock leaves beside the sequencer"
 
 # Each ECO adds or moves at most 1% of the standard cells. Measured from the base, both ECOs together are held to
 # the bar of one. Resized and removed cells are recorded.

@@ -981,8 +981,10 @@ class Patch:
             if self.base_keys.get(net) == clock_key:
                 leaves[net].append(other)
         if self.leaf_registers:
-            pattern = re.compile(self.leaf_registers.replace(".", r"\.").replace("*", ".*").replace("[", r"\[").replace("]", r"\]"))
-            leaves = {net: sinks for net, sinks in leaves.items() if all(pattern.fullmatch(sink) for sink in sinks)}
+            patterns = [re.compile(glob.replace(".", r"\.").replace("*", ".*").replace("[", r"\[").replace("]", r"\]"))
+                        for glob in self.leaf_registers.split()]
+            leaves = {net: sinks for net, sinks in leaves.items()
+                      if all(any(pattern.fullmatch(sink) for pattern in patterns) for sink in sinks)}
         def sinks_after(net, count):
             return len(self.base.loads[net]) + self.leaf_added.get(net, 0) + count
 
@@ -1105,7 +1107,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of the changed RTL")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
-    parser.add_argument("--leaf-registers", default="", help="new registers join a clock leaf that drives these")
+    parser.add_argument("--leaf-registers", default="", help="new registers join a clock leaf that drives only these (glob patterns, space-separated)")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--structural", action="store_true", help="reuse database nets by structure only")
     parser.add_argument("--plan", required=True)
