@@ -33,6 +33,7 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 019 calibrated flow    signoff      -0.094    -0.38      met        0         --     785,976
 020 idle clock gates   signoff      +0.145    0.0        met        0         --     --
 021 margins, edges     signoff      +0.145    0.0        met        0         0      786,406
+022 ECO A and B        signoff      +0.122    0.0        met        0         --     787,490
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -43,7 +44,8 @@ of -0.336 and -0.006 ns with hold met at both corners; their records give the fi
 Run 014's figures are those of signoff's parasitics read by the first ECO round (the flow's own database was not
 judged in full), and its global route had no overflow. Runs 015 and 017 ran only the checks that an ECO moves. The
 sign-off runs of 019 and 020 ended before DRC (019 was stopped to free the cores, 020's process ended without a
-verdict), so their rows come from the checks that had finished.
+verdict), so their rows come from the checks that had finished. Run 022 is the ECO revision's sign-off limited to
+the checks that its layout moves.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 021; that command generates it.
 

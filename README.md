@@ -21,11 +21,12 @@ and the run records in [runs/](runs/).
 
 The block is **not signed off**. The figures below come from run 021, `make signoff` from a clean checkout at commit
 4a4cf0f (the RTL with the idle clock gates, the flow with the fitted parasitics of run 018, the memory-input margins
-and the tree-stage clock-edge repeaters), unless a row names another run. Later commits change only documents and
-the ECO layout script. SIGNOFF FAIL on two checks: the clock edges of 16 capture registers (217.3 ps against 150 at
-typical) and, at slow, the slew of one checkpoint memory input (0.620 ns against 0.595) and the capacitance of
-three pins (327.8 fF against 300). Setup and hold are met at every corner in both modes. Each miss is in
-[signoff/pending](signoff/pending) with its cause.
+and the tree-stage clock-edge repeaters), unless a row names another run. Later commits change only documents, run
+records, the pending list and the ECO scripts and configuration. Run 021 read SIGNOFF FAIL on two checks: the clock
+edges of 16 capture registers (217.3 ps against 150 at typical) and, at slow, the slew of one checkpoint memory
+input (0.620 ns against 0.595) and the capacitance of three pins (327.8 fF against 300). Every other check passed,
+setup and hold at every corner in both modes among them, and so did all our own checks and their failing cases.
+Each miss is now a row of [signoff/pending](signoff/pending) with its cause, so the same checks read SIGNOFF OPEN.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -69,8 +70,13 @@ What is open, each with its figure:
   at 0.11 ns on estimates, which takes 113 registers on run 021's tree.
 - Slew of one checkpoint memory input at slow (0.620 ns against 0.595) and the capacitance of three pins at slow
   (327.8 fF against 300), left by the second ECO round's routing; run 019 had 23 and 4 pins.
-- The functional ECOs are laid on run 021's base by scripts (ECO A 148 cells added and 77 removed; ECO B on top),
-  but the ECO revision's sign-off has not run in full, and release 1.0 waits for both revisions to sign off.
+- The functional ECOs (run 022): ECO A and ECO B are laid on run 021's routed database by scripts, 207 cells added
+  and 98 removed, none moved (0.44% against 1%), with ports, pins, outline and clock tree unchanged and the netlist
+  equivalent to the patched RTL. Setup (+0.122 ns) and hold pass; the ECO revision inherits the base's clock-edge,
+  slew and capacitance misses and adds none. Its DRC, LVS, bench, power and record checks have not run, ECO A alone
+  was not signed off, and release 1.0 waits for both revisions to sign off.
+- The hand-off views of run 021's base are built and checked (`make views views-check`, models within 6.7 ps of the
+  flat block); those of the ECO revision are not.
 
 ## RTL changes since freeze
 
