@@ -114,7 +114,7 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/tre.toml` and our own checks with their failing cases (about three and a half hours on 8 cores, run 021; outside CI) |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/tre.toml` and our own checks with their failing cases (about three hours on 8 cores, run 021; outside CI) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
 | `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
 | `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
