@@ -48,6 +48,40 @@ read_spef -corner slow $::env(TRE_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(TRE_ECO_SPEF_FAST)
 eco_slack before
 
+# NETS NEAR THEIR SLEW OR CAPACITANCE LIMIT
+# repair_design estimates every net again from placement before it starts, so it judges slew and capacitance on the
+# estimate, not on the parasitics read above: on run 021's final database with its extracted parasitics, net15175
+# read 0.32 pF before repair_design and 0.19 pF after it, its wiring untouched. Long nets that run beside others on
+# Metal5 carry 0.27 to 0.29 fF/um where the estimate gives 0.19, and 20 ohm for each via, which the placement
+# estimate leaves out; the one slew and three capacitance misses of run 021 stood through both of its rounds so.
+# The pins within 10% of their limit are read here from the extracted parasitics, before any edit, and each of
+# their nets gets a repeater after the clock step (below).
+set electrical_margin 0.1
+set electrical_report [file join $::env(REPORTS_DIR) eco_electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_count 200 -scenes slow -digits 4 -no_line_splits \
+    > $electrical_report
+set electrical_nets [dict create]
+set stream [open $electrical_report]
+foreach line [split [read $stream] "\n"] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] \
+            || ![string is double -strict [lindex $line 2]]} continue
+    lassign $line pin limit value
+    if {$value <= (1.0 - $electrical_margin) * $limit} continue
+    # The report writes instance names without the database's escapes; the terminal is the text after the last '/'.
+    set split [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin, from $electrical_report" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $pin, from $electrical_report" }
+    set db_net [$iterm getNet]
+    set name [$db_net getName]
+    if {[$db_net getSigType] eq "CLOCK"} continue
+    puts [format "eco: %s at %.4f against %.4f on net %s" $pin $value $limit $name]
+    dict set electrical_nets $name $db_net
+}
+close $stream
+puts "eco: [dict size $electrical_nets] nets within [expr {int(100 * $electrical_margin)}]% of a slew or capacitance limit"
+
 # CLOCK NETS WITH SLOW EDGES
 # A clock net of the tree is mended when the slowest clock edge at a register on it exceeds 0.18 ns at the slow
 # corner, which is about 140 ps at the typical corner where the limit is 150. Its sg13g2_buf_8 driver becomes an
@@ -161,6 +195,63 @@ foreach candidate [concat $branches $leaves] {
 }
 puts "eco: $clock_resized clock buffers resized, $clock_buffers added"
 
+# Each listed net gets an sg13g2_buf_8 that drives all of its loads, halfway between its driver and their centre;
+# a point inside a memory moves to the memory's nearest edge and 3 um beyond. It halves the wire behind each pin: the
+# checkpoint memory input of run 021 had 1,280 um of Metal5 behind an sg13g2_buf_8 along the memory's pin edge, and
+# a capacitance miss 1,100 um behind an sg13g2_buf_1. The repeaters stay untouched by the repairs below, which time
+# them on estimates.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set wire_buffers {}
+dict for {name net} $electrical_nets {
+    set driver ""
+    set loads {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } else {
+            lappend loads [get_pins [$iterm getName]]
+            lassign [$iterm getAvgXY] ok x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        puts "eco: net $name has no driving cell or no load, left alone"
+        continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set lx [expr {$sx / [llength $loads]}]
+    set ly [expr {$sy / [llength $loads]}]
+    set x [expr {($dx + $lx) / 2.0}]
+    set y [expr {($dy + $ly) / 2.0}]
+    set step [expr {3.0 * $micron}]
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set sides [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+        lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
+    }
+    set place [list [expr {$x / $micron}] [expr {$y / $micron}]]
+    set index [llength $wire_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads -location $place \
+        -buffer_name eco_wirebuf_$index -net_name eco_wirenet_$index
+    lappend wire_buffers eco_wirebuf_$index
+    puts [format "eco: net %s, %d loads, repeater at %.1f %.1f" $name [llength $loads] {*}$place]
+}
+puts "eco: [llength $wire_buffers] repeaters on nets near their slew or capacitance limit"
+foreach name $wire_buffers {
+    set_dont_touch [get_cells $name]
+}
+
 # REPAIR
 # Slew and capacitance twice, with margins of 20% and then the flow's 40% and 25%: one pass left 2 slew and 10
 # capacitance misses on the parasitics of run 012, and with 10% and 20% the memory inputs that a round repaired came
@@ -176,6 +267,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 eco_slack repaired
+foreach name $wire_buffers {
+    unset_dont_touch [get_cells $name]
+}
 
 # Only new and resized cells are placed; every other cell is locked where it stands.
 set changed {}
