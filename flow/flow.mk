@@ -159,7 +159,7 @@ place-bad:
 PORT_CLOCK_VARIANT ?= eco2
 PORT_CLOCK_DB ?= $(FLOW_WORK)/results/ihp-sg13g2/tre/$(PORT_CLOCK_VARIANT)/6_final.odb
 PORT_CLOCK_SPEF ?= $(CURDIR)/build/signoff/tre/parasitics/slow_1p08V_125C.spef
-PORT_CLOCK_LOG = $(CURDIR)/build/checks/port_clock
+PORT_CLOCK_LOG ?= $(CURDIR)/build/checks/port_clock
 .PHONY: port-clock port-clock-broken
 port-clock:
 	@test -f $(PORT_CLOCK_DB) || { echo "port-clock: no database $(PORT_CLOCK_DB)"; exit 1; }

@@ -1,7 +1,9 @@
 # OWN CHECKS
 CHECKS_VARIANT ?= eco2
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2/tre/$(CHECKS_VARIANT)
-CHECKS_WORK = build/checks
+CHECKS_WORK ?= build/checks
+# The design file whose bench drives the idle-power runs: the base's, or a patched copy's for an ECO revision.
+POWER_BENCH ?= design.json
 CHECKS_CASES = $(CHECKS_WORK)/cases
 
 SCAN_DESIGN ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb \
@@ -24,7 +26,8 @@ scan-flush:
 
 idle-power:
 	@test -n "$(POWER_DESIGN)" || { echo "idle-power: no netlist in $(CHECKS_RESULTS)"; exit 1; }
-	python3 scripts/idle_power.py $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(CHECKS_WORK)/idle_power
+	python3 scripts/idle_power.py $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --bench $(POWER_BENCH) \
+	    --out $(CHECKS_WORK)/idle_power
 
 # POWER BREAKDOWN
 # The idle and workload activity is taken from the last idle-power run on the same netlist.

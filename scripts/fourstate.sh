@@ -5,11 +5,17 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 # OPTIONS
+# --source=DIR takes the RTL and the bench from a patched copy (build/eco_rtl/ab for the ECO revision).
 out=build/fourstate
+source=.
 defines=()
 lanes=8
 for option in "$@"; do
   case "$option" in
+    --source=*)
+      source=${option#--source=}
+      out=build/fourstate-$(basename "$source")
+      ;;
     --lanes=*)
       lanes=${option#--lanes=}
       out=build/fourstate-lanes$lanes
@@ -40,8 +46,8 @@ fi
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" rtl/tre.sv \
-  rtl/tre_pkg.sv tests/fourstate/tre_fourstate_tb.sv; do
+  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$source/rtl/tre.sv" \
+  "$source/rtl/tre_pkg.sv" "$source/tests/fourstate/tre_fourstate_tb.sv"; do
   if [ ! -f "$file" ]; then
     echo "fourstate: $file is missing" >&2
     exit 1
@@ -56,7 +62,7 @@ mkdir -p "$out"
 # taken from it.
 cell_models=$out/kit_cells.v
 echo '`timescale 1ns/10ps' > "$cell_models"
-for cell in $(grep -ohw 'sg13g2_[a-z0-9_]*' rtl/*.sv | sort -u); do
+for cell in $(grep -ohw 'sg13g2_[a-z0-9_]*' "$source"/rtl/*.sv | sort -u); do
   awk -v name="$cell" '$1 == "module" && $2 == name { keep = 1 } keep { print } keep && /^endmodule/ { exit }' \
     "$cells/sg13g2_stdcell.v" > "$out/cell.v"
   if [ ! -s "$out/cell.v" ]; then
@@ -68,14 +74,14 @@ done
 rm -f "$out/cell.v"
 
 # BUILD
-sources=(rtl/tre_pkg.sv)
-for file in rtl/*.sv; do
-  if [ "$file" != rtl/tre_pkg.sv ]; then
+sources=("$source/rtl/tre_pkg.sv")
+for file in "$source"/rtl/*.sv; do
+  if [ "$file" != "$source/rtl/tre_pkg.sv" ]; then
     sources+=("$file")
   fi
 done
 iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -Ptre_fourstate_tb.LANES="$lanes" -s tre_fourstate_tb -o "$out/fourstate.vvp" \
-  tests/fourstate/tre_fourstate_tb.sv "${sources[@]}" "$cell_models" "$cells/sg13g2_udp.v" \
+  "$source/tests/fourstate/tre_fourstate_tb.sv" "${sources[@]}" "$cell_models" "$cells/sg13g2_udp.v" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" > "$out/build.log" 2>&1 || {
   cat "$out/build.log" >&2

@@ -22,15 +22,15 @@ STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 
 # SIMULATION
 
-def build(netlist, out):
+def build(netlist, out, listing):
     memories = [kit_file("sg13g2_sram", "verilog", f"RM_IHPSG13_1P_{name}.v")
                 for name in ("core_behavioral_bm_bist", "512x64_c2_bm_bist", "256x64_c2_bm_bist")]
     try:
-        bench = json.loads((ROOT / "design.json").read_text())["bench"]
+        bench = json.loads(listing.read_text())["bench"]
         sources = [ROOT / name for name in bench["files"]] + [ROOT / "scripts" / "idle_power.sv"]
         includes = [f"-I{ROOT / name}" for name in bench["inc"]]
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise CheckError(f"no bench in design.json: {error}")
+        raise CheckError(f"no bench in {listing}: {error}")
     configuration = ROOT / "scripts" / "idle_power.vlt"
     for source in [configuration, *sources]:
         if not source.is_file():
@@ -64,9 +64,23 @@ def figures(log):
     return found
 
 
-def simulate(binary, name, out):
+def run_arguments(listing, name):
+    """The design file's other plusargs for the run, such as a patched copy's +cases folder."""
+    try:
+        entries = json.loads(listing.read_text())["bench"]["plusargs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"no bench runs in {listing}: {error}")
+    for entry in entries:
+        words = entry.split()
+        if words and words[0] == f"+test={name}":
+            return words[1:]
+    raise CheckError(f"{listing} lists no bench run +test={name}")
+
+
+def simulate(binary, name, out, listing):
+    extra = run_arguments(listing, name)
     first = out / f"{name}.log"
-    run([str(binary), f"+test={name}", f"+period_ns={PERIOD_NS}"], first, RUN_SECONDS, cwd=ROOT)
+    run([str(binary), f"+test={name}", *extra, f"+period_ns={PERIOD_NS}"], first, RUN_SECONDS, cwd=ROOT)
     found = figures(first)
     start_name, end_name = RUNS[name]
     if start_name not in found or end_name not in found:
@@ -76,7 +90,7 @@ def simulate(binary, name, out):
     # The bench is deterministic, so the second run repeats the first and dumps the window that it printed.
     vcd = out / f"{name}.vcd"
     second = out / f"{name}_dump.log"
-    run([str(binary), f"+test={name}", f"+period_ns={PERIOD_NS}", f"+vcd={vcd}", f"+start_ns={start}",
+    run([str(binary), f"+test={name}", *extra, f"+period_ns={PERIOD_NS}", f"+vcd={vcd}", f"+start_ns={start}",
          f"+end_ns={end}"], second, RUN_SECONDS, cwd=ROOT)
     repeated = figures(second)
     if repeated != found:
@@ -121,6 +135,9 @@ def main():
     parser.add_argument("design", type=Path, help="netlist (.v) or database (.odb) of the design")
     parser.add_argument("--spef", type=Path, help="parasitics of the final database")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "idle_power")
+    parser.add_argument("--bench", type=Path, default=ROOT / "design.json",
+                        help="design file whose bench drives the netlist, with paths from the project's root "
+                             "(a patched copy's design_root.json for an ECO revision)")
     args = parser.parse_args()
 
     design = args.design.absolute()
@@ -141,11 +158,15 @@ def main():
         print("idle_power: no SPEF, so wire loads are left out and clocks are ideal. "
               "Figures from a netlist before the clock tree are estimates.")
     netlist = netlist_of(design, out)
-    binary = build(netlist, out)
+    listing = args.bench.absolute()
+    if not listing.is_file():
+        raise CheckError(f"{args.bench} is missing")
+    print(f"idle_power: bench of {args.bench}")
+    binary = build(netlist, out, listing)
 
     results = {}
     for name in RUNS:
-        vcd, start, end = simulate(binary, name, out)
+        vcd, start, end = simulate(binary, name, out, listing)
         results[name] = power(netlist, spef, vcd, name, out) | {"start": start, "end": end}
 
     print()

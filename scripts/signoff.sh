@@ -1,8 +1,12 @@
 #!/usr/bin/env bash
 # Rebuilds the block from the committed files to GDS, runs the sign-off command on it, then the project's own
-# checks on the final database and their failing cases. Ends with one line of counts. Outside CI: about two hours.
+# checks on the final database and their failing cases; then the same for the ECO revision (ECO A and ECO B on the
+# routed base, signoff/tre_eco.toml), and the hand-off views of both. Ends with one line of counts. Outside CI: about
+# five hours at 8 cores.
 #   bash scripts/signoff.sh            the whole sequence
-#   RECORD=1 bash scripts/signoff.sh   the sign-off run also renews runs/signoff.csv
+#   RECORD=1 bash scripts/signoff.sh   each sign-off run also renews its rows of runs/signoff.csv
+#   RELEASE=1 bash scripts/signoff.sh  each sign-off run applies the release bars, against the recorded figures
+#   PART=base or PART=eco              one revision only; eco needs the base's routed database in build/
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,25 +29,61 @@ check() {
     fi
 }
 
+# A release compares its figures with the record, so the two never go together.
 record=()
-if [ "${RECORD:-0}" = 1 ]; then
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+    echo "signoff.sh: RECORD and RELEASE go in runs of their own"
+    exit 2
+elif [ "${RECORD:-0}" = 1 ]; then
     record=(--record)
+elif [ "${RELEASE:-0}" = 1 ]; then
+    record=(--release)
 fi
 
-check flow make --no-print-directory eco NUM_CORES="$NUM_CORES"
-check signoff signoff run signoff/tre.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre
-check stage-report make --no-print-directory stage-report
-check floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco2 FLOORPLAN_STAGE=6_final.odb
-check scan-flush make --no-print-directory scan-flush
-check scan-flush-broken make --no-print-directory scan-flush-broken
-check idle-power make --no-print-directory idle-power
-check idle-power-broken make --no-print-directory idle-power-broken
-check clock-lead make --no-print-directory clock-lead
-check clock-lead-broken make --no-print-directory clock-lead-broken
-check port-clock make --no-print-directory port-clock
-check port-clock-broken make --no-print-directory port-clock-broken
-check fourstate make --no-print-directory fourstate
-check fourstate-broken make --no-print-directory fourstate-broken
+part=${PART:-all}
+case "$part" in
+    all | base | eco) ;;
+    *) echo "signoff.sh: PART is all, base or eco, not $part"; exit 2 ;;
+esac
+
+if [ "$part" != eco ]; then
+    check flow make --no-print-directory eco NUM_CORES="$NUM_CORES"
+    check signoff signoff run signoff/tre.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre
+    check stage-report make --no-print-directory stage-report
+    check floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco2 FLOORPLAN_STAGE=6_final.odb
+    check scan-flush make --no-print-directory scan-flush
+    check scan-flush-broken make --no-print-directory scan-flush-broken
+    check idle-power make --no-print-directory idle-power
+    check idle-power-broken make --no-print-directory idle-power-broken
+    check clock-lead make --no-print-directory clock-lead
+    check clock-lead-broken make --no-print-directory clock-lead-broken
+    check port-clock make --no-print-directory port-clock
+    check port-clock-broken make --no-print-directory port-clock-broken
+    check fourstate make --no-print-directory fourstate
+    check fourstate-broken make --no-print-directory fourstate-broken
+    check views make --no-print-directory views views-check
+    check views-broken make --no-print-directory views-check-broken
+fi
+
+# ECO REVISION
+# ECO A and then ECO B on the base's routed database (eco/layout.mk), its sign-off, and the own checks on it, each
+# with the patched copy's bench or RTL where the check simulates. The checks' failing cases are the base's: the
+# checks are the same code.
+if [ "$part" != base ]; then
+    eco_checks=build/checks/eco_ab
+    check eco-layout make --no-print-directory eco-ab ECO_THREADS="$NUM_CORES"
+    check eco-signoff signoff run signoff/tre_eco.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco
+    check eco-floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco_ab FLOORPLAN_STAGE=6_final.odb
+    check eco-scan-flush make --no-print-directory scan-flush CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks
+    check eco-idle-power make --no-print-directory idle-power CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks \
+        POWER_BENCH=build/eco_rtl/ab/design_root.json
+    check eco-clock-lead make --no-print-directory clock-lead CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks
+    check eco-port-clock make --no-print-directory port-clock PORT_CLOCK_VARIANT=eco_ab \
+        PORT_CLOCK_SPEF="$PWD/build/signoff/tre_eco/parasitics/slow_1p08V_125C.spef" \
+        PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
+    check eco-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
+    check eco-views make --no-print-directory views views-check VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
