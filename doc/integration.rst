@@ -12,7 +12,8 @@ Views
 
 ``make views`` builds the views of one routed revision into ``build/views/REVISION/``, and ``make views-check``
 reads them back. The revision is a variable, ``VIEW_VARIANT``, which defaults to ``eco2``, the revision that sign-off
-judges. A later revision takes the same targets, for example ``make views views-check VIEW_VARIANT=eco_ab``.
+judges. The ECO revision takes the same targets: ``make views views-check VIEW_VARIANT=eco_ab
+VIEW_SIGNOFF=signoff/tre_eco.toml``, which ``make signoff`` runs after the base's.
 ``VIEW_SIGNOFF`` names the sign-off configuration whose extraction gives the parasitics, ``signoff/tre.toml`` unless
 the revision has its own. The routed database is only read.
 
@@ -153,7 +154,8 @@ share no state, so they may take separate resets and separate register ports.
 The block's clock trees start at the ``clk`` and ``reg_clk`` pins. The memories are clocked from an early branch
 ahead of the registers, so the core tree spans a wide range of insertion delays. The models carry the range as clock tree paths on the clock
 pins, and the mean arrival at the registers is what the port budgets count from (below). Figures from the views of
-run 021 (variant ``eco2``), with an ideal edge at the pins:
+run 023 (variant ``eco2``, the base), with an ideal edge at the pins; those of the ECO revision (run 024, variant
+``eco_ab``) lie within 2 ps of them:
 
 .. list-table::
    :header-rows: 1
@@ -163,19 +165,19 @@ run 021 (variant ``eco2``), with an ideal edge at the pins:
      - ``clk`` tree, min to max
      - ``reg_clk`` mean arrival
    * - slow
-     - 3.028 ns
-     - 1.361 to 3.760 ns
-     - 0.495 ns
+     - 3.047 ns
+     - 1.344 to 3.964 ns
+     - 0.496 ns
    * - typical
-     - 1.910 ns
-     - 0.867 to 2.382 ns
-     - 0.311 ns
+     - 1.921 ns
+     - 0.856 to 2.498 ns
+     - 0.312 ns
    * - fast
-     - 1.288 ns
-     - 0.596 to 1.603 ns
+     - 1.295 ns
+     - 0.590 to 1.672 ns
      - 0.212 ns
 
-The ``clk`` pin presents 173 fF and ``scan_mode`` 214 fF at the slow corner, against 3 to 5 fF for most inputs.
+The ``clk`` pin presents 172 fF and ``scan_mode`` 236 fF at the slow corner, against 3 to 5 fF for most inputs.
 
 Port budgets
 ------------
@@ -265,33 +267,34 @@ block's 5% derates came out identical. ``make views-check`` times the flat block
 and a top that holds the model as a macro, with the same port constraints counted from the clock pins. It compares
 the worst setup and hold slack at every port, once without derates and once with the block's 5% derates on both.
 The tolerance is 20 ps. A derate on the model reaches only its clock-to-output arcs, so with derates only the
-outputs are compared, and the inputs show how much the model overstates their slack. Results on run 021:
+outputs are compared, and the inputs show how much the model overstates their slack. Results on run 023 (base) and
+run 024 (ECO revision):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Arcs compared
-     - Largest difference, no derates
-     - Largest difference, outputs with derates
+     - Largest difference, no derates (base, ECO)
+     - Largest difference, outputs with derates (base, ECO)
      - Input slack overstated with derates (setup, hold)
    * - slow
      - 1,050
-     - 6.4 ps
-     - 6.7 ps
-     - 256 ps, 223 ps
+     - 6.6 ps, 6.5 ps
+     - 6.9 ps, 6.8 ps
+     - 256 ps, 252 ps
    * - typical
      - 1,050
-     - 6.3 ps
-     - 6.6 ps
-     - 161 ps, 139 ps
+     - 6.3 ps, 6.3 ps
+     - 6.6 ps, 6.7 ps
+     - 161 ps, 159 ps
    * - fast
      - 1,050
-     - 6.2 ps
-     - 6.5 ps
-     - 107 ps, 94 ps
+     - 6.0 ps, 5.9 ps
+     - 6.4 ps, 6.2 ps
+     - 109 ps, 108 ps
 
-The largest difference is at ``hnd_lag[2]`` or ``hnd_lag[4]`` in every row. A chip that times the engines with the derates of the
+The largest difference is at one of ``hnd_lag[2]``, ``hnd_lag[4]`` or ``hnd_lag[5]`` in every row. A chip that times the engines with the derates of the
 block's sign-off can therefore apply ``set_timing_derate -cell_delay`` to the models for the outputs. For the inputs
 it must keep the overstatement above as margin, or leave the block's input paths to flat timing with the netlist
 and its parasitics.
@@ -307,9 +310,8 @@ What the views leave out
 ------------------------
 
 * Paths inside the block. The models hold port arcs only. The block's own timing takes the netlist and its
-  parasitics. The block is not signed off: run 021 meets setup and hold (worst setup slack +0.145 ns at slow, as
-  the read-back below finds) but misses the clock edge limit on 16 capture registers and the slew and
-  capacitance limits on 4 pins.
+  parasitics. Both revisions are signed off: the base in run 023 (worst setup slack +0.119 ns at slow, as the
+  read-back below finds) and the ECO revision in run 024 (+0.112 ns).
 * On-chip variation, as above, and crosstalk. The parasitics hold coupling capacitance as sign-off extracts it, and no
   view holds a noise model.
 * Shift mode. The models are functional only, so shift timing at the chip uses ``sdc/tre_shift.sdc`` with the
@@ -329,16 +331,17 @@ tool error or a port that one side times and the other does not fails the check.
 
    * - Check
      - What it does
-     - Result on run 021
+     - Result on runs 023 (base) and 024 (ECO revision)
    * - layout
      - reads the GDS with KLayout: one top cell ``tre``, the outline equal to the abstract's, eight ring and one
        checkpoint memory, no empty cell, one label for every abstract pin, each on its pin
-     - pass, 533 labels
+     - pass, 533 labels on both
    * - netlists, parasitics and constraints
      - links ``netlist/tre_pg.v`` against the LEF, checks that every supply pin is on ``VDD`` or ``VSS``, reads the
        slow parasitics and each mode's written constraints, and finds the database's own worst slack within 1 ps
-     - pass, 47,263 instances. Worst setup and hold slack 0.145 ns and 0.279 ns in func, 3.148 ns and 0.279 ns
-       in shift, as on the database
+     - pass. Base: 47,343 instances, worst setup and hold slack 0.119 ns and 0.221 ns in func, 2.719 ns and
+       0.221 ns in shift, as on the database. ECO revision: 47,485 instances, 0.112 ns and 0.219 ns in func,
+       1.853 ns and 0.219 ns in shift
    * - parasitics
      - every driver with a load in ``netlist/tre.v`` is annotated at each corner
      - pass
@@ -346,15 +349,15 @@ tool error or a port that one side times and the other does not fails the check.
      - reads the abstract and each model in a top, checks that every abstract pin is a model port of the same
        direction, that ``VDD`` and ``VSS`` are on TopMetal2 alone, and that every model has exactly the pins of the
        pin order
-     - pass, 531 signal pins, 22 ``VDD`` and 23 ``VSS`` straps
+     - pass on both, 531 signal pins, 22 ``VDD`` and 23 ``VSS`` straps
    * - model timing
      - compares the model with the flat block at every port and corner, as above
-     - pass, at most 6.7 ps apart
+     - pass, at most 6.9 ps apart (base) and 6.8 ps (ECO revision)
 
 ``make views-check-broken`` must fail the model check three times: on a model with the clock-to-output of
 ``rpl_data[63]`` 10% slower and the setup and hold of ``smp_data[0]`` 100 ps longer
 (``tests/cases/views_broken.py``), on a table with a cut line, and on a missing table. It did, with the four
-spoiled arcs 100 to 433 ps off on run 021.
+spoiled arcs 100 to 424 ps off on run 023.
 
 From an empty folder on this machine, ``make views`` took about 8 minutes for ``eco2`` of run 016, most of it in sign-off's
 extraction (4 minutes), the three model sessions (2 minutes) and the two constraint sessions (1.5 minutes), and

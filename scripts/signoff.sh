@@ -66,13 +66,15 @@ if [ "$part" != eco ]; then
 fi
 
 # ECO REVISION
-# ECO A and then ECO B on the base's routed database (eco/layout.mk), its sign-off, and the own checks on it, each
-# with the patched copy's bench or RTL where the check simulates. The checks' failing cases are the base's: the
+# ECO A and then ECO B on the base's routed database (eco/layout.mk), the sign-off of both together and of ECO A
+# alone, and the own checks on the revision with both, each with the patched copy's bench or RTL where the check
+# simulates. The checks' failing cases are the base's: the
 # checks are the same code.
 if [ "$part" != base ]; then
     eco_checks=build/checks/eco_ab
     check eco-layout make --no-print-directory eco-ab ECO_THREADS="$NUM_CORES"
     check eco-signoff signoff run signoff/tre_eco.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco
+    check eco-a-signoff signoff run signoff/tre_eco_a.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco_a
     check eco-floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco_ab FLOORPLAN_STAGE=6_final.odb
     check eco-scan-flush make --no-print-directory scan-flush CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks
     check eco-idle-power make --no-print-directory idle-power CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks \

@@ -5,7 +5,7 @@ patience = 3
 
 # The ECO revision: ECO A (dropout zeroing of the timing error) and ECO B (unlocked-track flag) on the signed-off
 # base. The design file is that of the patched copy that eco/rtl.mk builds, with its paths from the project's root,
-# and the netlist that of its synthesis in eco/layout.mk. ECO A alone: -D copy=a -D variant=eco_a -D netlist=eco_a_synth.
+# and the netlist that of its synthesis in eco/layout.mk. ECO A alone has its own configuration, signoff/tre_eco_a.toml.
 [vars]
 copy = "ab"
 variant = "eco_ab"

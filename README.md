@@ -6,9 +6,9 @@ tape reversal its replay lanes recover timing backward through the ring, save lo
 forward from the earliest locked checkpoint at 2.5 times tape rate, and hand phase and frequency to the detector's
 forward loops.
 
-![Final layout, run 021](runs/img/021-final-layout.png)
+![Final layout, run 023](runs/img/023-final-layout.png)
 
-The picture is the routed block of run 021: eight ring memories in three rows and the checkpoint memory under ring 3
+The picture is the routed block of run 023: eight ring memories in three rows and the checkpoint memory under ring 3
 (grey), one opening in row M between ring 3 and ring 4, the lanes of band A above row M and of band B below it
 (one colour a lane), the sequencer and register file in the north gap, and the output registers at the east edge.
 
@@ -19,64 +19,81 @@ and the run records in [runs/](runs/).
 
 ## Status
 
-The block is **not signed off**. The figures below come from run 021, `make signoff` from a clean checkout at commit
-4a4cf0f (the RTL with the idle clock gates, the flow with the fitted parasitics of run 018, the memory-input margins
-and the tree-stage clock-edge repeaters), unless a row names another run. Later commits change only documents, run
-records, the pending list and the ECO scripts and configuration. Run 021 read SIGNOFF FAIL on two checks: the clock
-edges of 16 capture registers (217.3 ps against 150 at typical) and, at slow, the slew of one checkpoint memory
-input (0.620 ns against 0.595) and the capacitance of three pins (327.8 fF against 300). Every other check passed,
-setup and hold at every corner in both modes among them, and so did all our own checks and their failing cases.
-Each miss is now a row of [signoff/pending](signoff/pending) with its cause, so the same checks read SIGNOFF OPEN.
+**Release 1.0: both revisions are signed off.** `make signoff` gave SIGNOFF PASS on the base (run 023) and on the
+ECO revision (run 024), and `signoff run --release` then gave SIGNOFF PASS on each against the recorded figures
+(runs/025-release-1.0.rst). All our own checks pass on both revisions. Nothing is on the pending list.
 
-| Target | Requirement | Measured | Source |
+Two revisions are built from the same routed database:
+
+* the base (`signoff/tre.toml`, variant `eco2`): the RTL at freeze with the two later changes listed below;
+* the ECO revision (`signoff/tre_eco.toml`, variant `eco_ab`): ECO A (a lane zeroes its timing error while the
+  slicer input is under an eighth of full scale) and ECO B (a sticky unlocked-track flag with its lane number at
+  register 0x0A) laid by script on the base's routed database. ECO A alone, which awaits the drive customer's
+  approval, is built on the base too (`signoff/tre_eco_a.toml`, variant `eco_a`).
+
+The figures below come from run 023, `make signoff` (`RECORD=1 NUM_CORES=8 bash scripts/signoff.sh`) in a clean
+checkout at commit 166bad1 with the pending list emptied (commit 98fce24), for the base, and from run 024, the ECO
+part of the same script (`PART=eco`, commit 9a880e4) in that checkout, for the ECO revisions, unless a row names
+another run. Commits after 9a880e4 change only documents, run records, `runs/signoff.csv`, a comment of
+`signoff/tre_eco.toml`, and the sign-off configuration of ECO A alone with its line in `scripts/signoff.sh`. Release
+1.0 is the commit tagged `release-1.0`, which adds the release note.
+
+| Target | Requirement | Base (run 023) | ECO revision (run 024) |
 |---|---|---|---|
-| lane throughput | at least 995 stored samples per lane per 1,000 cycles | 1000.0 | bench `workload`, LANES = 4, run 021 signoff |
-| loop latency | at most 7 cycles | 7 (6 at LANES = 8) | bench, bit-exact against the model with 3 steps of loop delay |
-| catch-up | about 6,830 cycles at LANES = 8, lanes/8 of that rate at 4 | 39,311 cycles | bench `workload`, LANES = 4 |
-| cell count | about 32,000; LANES set nearest | 33,827 logic cells at LANES = 4 (41,589 at 8) in runs 000 and 010; sign-off counts 45,335 synthesized cells | run 021 signoff |
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup met, worst slack +0.145 ns at slow (func); +0.154 ns on the flow's own result before the ECO rounds | run 021 signoff |
-| hold | met at every corner | met in both modes at every corner, worst +0.059 ns at fast | run 021 signoff |
-| clock edges | at most 150 ps at typical | 217.3 ps on u_capture.word[37], 16 capture registers over | run 021 signoff |
-| port skew | port registers within 0.5 ns of the mean arrival | 0.222 ns; our check reads offsets of -0.165 to +0.233 ns on the flow's parasitics | run 021 signoff, `make port-clock` |
-| slew, capacitance, fanout | within limits at every corner | slew 1 pin and capacitance 3 pins at slow; fanout clean | run 021 signoff |
-| timing-error stage | 1.0 ns more slack than the rest, for ECO A | 2.78 to 3.34 ns more than the rest of each lane on extracted parasitics | run 021, `make stage-report` |
-| outline | the die of 4.60e6 to 4.65e6 um2, about 1.6 : 1 at 46% utilization | die 2,719.68 x 1,708.56 um (4,646,736 um2); core 2,690 x 1,678 um, 1.60 : 1; 46.0% routed (784,817 um2 of standard cells) | run 021 signoff, `scripts/check_floorplan.py` |
-| memory clock lead | at least 0.9 ns at slow | every memory leads its registers by 1.186 ns or more with parasitics; no delay cell at a memory input | run 021, `make clock-lead` |
-| row-M opening | crossing signals fit the free tracks | one opening of 1,121 um, no global-route overflow | runs 021 and 009 |
-| leaf fanout near the sequencer and register file | at most 6 (DR-9) | every leaf at 6 or fewer after the tree stage splits the 7-register start_fill leaf | run 021, `flow/port_clock.tcl` and `make port-clock` |
-| scan | full scan, 9 chains, none crossing domains, buffered ports | 8 chains of 683 or 684 on clk, 127 on reg_clk; flush passed on all 5,597 scan flops of the routed netlist | run 021, `make scan-flush` |
-| idle power | at most 15% of full-load replay | 11.0% on the routed netlist with parasitics (17.3% in run 016, before the clock gates of run 020) | run 021, `make idle-power` |
-| power | measured | 70.4 mW at typical on the full-load workload | run 021 signoff |
-| static IR drop | within 3% per rail | 0.12% and 0.14% of the supply (1.46 and 1.74 mV) | run 021 signoff |
-| DRC, LVS, antenna, routing | clean | DRC 0 violations (862 rules, 44 min); LVS, antenna (0 nets) and routing (0 violations) pass | run 021 signoff |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20; the survivors are argued equivalent in the test plan | run 021 signoff, and in CI |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches at LANES = 4 | run 021 signoff, and in CI |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 | SIGNOFF PASS, 30 checks; release run: SIGNOFF PASS, 31 |
+| lane throughput | at least 995 stored samples per lane per 1,000 cycles | 1000.0 (bench `workload`, LANES = 4) | 1000.0 |
+| loop latency | at most 7 cycles | 7 (6 at LANES = 8), bit-exact against the model with 3 steps of loop delay | 7 |
+| catch-up | about 6,830 cycles at LANES = 8, lanes/8 of that rate at 4 | 39,311 cycles (bench `workload`, LANES = 4) | 39,311 cycles |
+| cell count | about 32,000; LANES set nearest | 35,307 logic cells, 45,335 synthesized, 47,334 placed | 35,151 logic, 45,026 synthesized, 47,476 placed |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup met, worst slack +0.119 ns at slow (func) | +0.112 ns |
+| hold | met at every corner | met in both modes, worst +0.061 ns at fast | +0.058 ns |
+| clock edges | at most 150 ps at typical | 105.4 ps (u_ckpt.memory_address[1]), 0 of 5,597 registers over | 105.4 ps, 0 of 5,601 over |
+| port skew | port registers within 0.5 ns of the mean arrival | 0.310 ns at slow (u_capture.word[57]); our check reads offsets of -0.193 to +0.325 ns | 0.312 ns; -0.190 to +0.327 ns |
+| slew, capacitance, fanout | within limits at every corner | 0 pins over; worst slew 0.532 ns against 0.595 (checkpoint A_DIN[14]), capacitance 268.7 fF against 300, fanout 8 of 8 | 0 pins over; 0.532 ns, 274 fF, 8 of 8 |
+| ECO size | each ECO at most 1% of standard cells added or moved | -- | 207 added, 98 removed, 0 moved or resized: 0.44% for ECO A and B together; ECO A alone 148 added, 77 removed (0.31%), SIGNOFF PASS on `signoff/tre_eco_a.toml` |
+| frozen layout | ports, pins, pin order, outline, clock tree unchanged | -- | unchanged; the clock tree only gains ECO B's four flops on existing leaves |
+| equivalence | the final netlist equals its RTL | equiv and rtl pass | equiv and rtl pass against the patched RTL |
+| timing-error stage | 1.0 ns more slack than the rest, for ECO A | 2.68 to 3.30 ns more than the rest of each lane on extracted parasitics (`make stage-report`) | -- |
+| outline | the die of 4.60e6 to 4.65e6 um2, about 1.6 : 1 at 46% utilization | die 2,719.68 x 1,708.56 um (4,646,736 um2); core 2,689.92 x 1,678.32 um, 1.60 : 1; 46.1% routed (788,235 um2 of standard cells) | same die; 46.1% (789,322 um2) |
+| memory clock lead | at least 0.9 ns at slow | every memory leads its registers by 1.210 ns or more with parasitics (`make clock-lead`) | 1.210 ns |
+| row-M opening | crossing signals fit the free tracks | one opening of 1,121 um, no global-route overflow (runs 009 and 023) | unchanged |
+| leaf fanout near the sequencer and register file | at most 6 (DR-9) | 0 of 1,204 leaves over 6 registers (`make port-clock`) | 0 of 1,204 |
+| scan | full scan, 9 chains, none crossing domains, buffered ports | 8 chains of 683 or 684 on clk, 127 on reg_clk; flush passed on all 5,597 scan flops of the routed netlist | flush passed on 5,601 |
+| idle power | at most 15% of full-load replay | 11.3% (7.79 of 68.9 mW) on the routed netlist with parasitics (`make idle-power`) | 11.4% |
+| power | measured | 70.7 mW at typical on the full-load workload | 70.5 mW |
+| static IR drop | within 3% per rail | 0.12% and 0.14% of the supply (1.45 and 1.69 mV) | 0.12% and 0.14% |
+| DRC, LVS, antenna, routing | clean | DRC 0 (862 rules, 36 min); LVS, antenna (0 nets) and routing (0 violations) pass | the same |
+| four-state reset | no unknown output after reset | FOURSTATE PASS | FOURSTATE PASS on the patched RTL |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; the survivors are argued in the test plan | 29 of 30 and 18 of 20 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches at LANES = 4 | 100%, 99.7% |
 
 What is closed: the specification and interface, the design review table, the RTL of every unit at LANES = 4 and 8,
-the reference model and the self-checking testbench (ten runs, bit-exact at both lane counts), the constraints of
-both modes, the floorplan, pin, grid, scan, clock-tree and placement scripts, the flow's parasitics fitted to
-sign-off's extraction (run 018), global and detailed routing without overflow or violation, the timing ECO stage on
-the routed database, setup and hold at every corner, port skew, idle power, DRC, LVS, and our own scan-flush,
-four-state, floorplan, clock-lead, port-clock and leaf-fanout checks, each with its failing case.
+the reference model and the self-checking testbench (ten runs, bit-exact at both lane counts, and twelve on the ECO
+revision), the constraints of both modes, the floorplan, pin, grid, scan, clock-tree and placement scripts, the
+flow's parasitics fitted to sign-off's extraction (run 018), global and detailed routing without overflow or
+violation, the timing ECO stage on the routed database, and every sign-off check of both revisions: setup and hold
+at every corner, clock edges, port skew, slew, capacitance and fanout, idle power, DRC, LVS. Our own scan-flush,
+four-state, floorplan, clock-lead, port-clock, leaf-fanout and idle-power checks pass on both revisions, each with
+its failing case on the base. The hand-off views of both revisions are built and read back (`make views views-check`: every model within 6.9 ps of the flat block at every corner, read-back within 1 ps).
 
-What is open, each with its figure:
+What is open or not checked:
 
-- Clock edges of 16 capture registers, 217.3 ps against 150 at typical (run 021). They hang on level-5 nets of the
-  register tree whose buffer stands 260 to 525 um away. The tree stage's placement estimate read 0.120 to 0.154 ns
-  for them at slow, under its limit of 0.16 ns, while routing made them up to 2.05 times slower; the ECO rounds
-  leave the clock of port registers alone. Three attempts: the ECO repeaters of runs 015 to 017 (port skew broke),
-  the port-register clock step of run 019 (passed there, 110.6 ps, but the tree of run 020 put the capture registers
-  on a long net), and the tree-stage repeaters of run 021 (16 registers left). The next step is the tree-stage limit
-  at 0.11 ns on estimates, which takes 113 registers on run 021's tree.
-- Slew of one checkpoint memory input at slow (0.620 ns against 0.595) and the capacitance of three pins at slow
-  (327.8 fF against 300), left by the second ECO round's routing; run 019 had 23 and 4 pins.
-- The functional ECOs (run 022): ECO A and ECO B are laid on run 021's routed database by scripts, 207 cells added
-  and 98 removed, none moved (0.44% against 1%), with ports, pins, outline and clock tree unchanged and the netlist
-  equivalent to the patched RTL. Setup (+0.122 ns) and hold pass; the ECO revision inherits the base's clock-edge,
-  slew and capacitance misses and adds none. Its DRC, LVS, bench, power and record checks have not run, ECO A alone
-  was not signed off, and release 1.0 waits for both revisions to sign off.
-- The hand-off views of run 021's base are built and checked (`make views views-check`, models within 6.7 ps of the
-  flat block); those of the ECO revision are not.
+- Metal density: sign-off's DRC notes that density was not checked, and no metal fill is drawn beyond the flow's
+  filler cells. Fill and the density check are left to the chip.
+- The memories are black boxes to DRC and LVS, which check them only at their edge (the kit's views).
+- The failing cases of our own checks ran on the base only; on the ECO revision the same checks ran without them.
+- Power figures come from simulation without cell delays, so glitch power is left out.
+- The mutants that survive (1 of 30, 2 of 20) are argued in the test plan, not caught.
+- How the runs were made: run 023 started at commit 166bad1, and the pending list was emptied (98fce24) in that
+  checkout before its sign-off began; run 024 ran the ECO part at commit 9a880e4 in the same checkout beside run
+  023's checks; ECO A alone was signed off there with `signoff/tre_eco_a.toml` before that file was committed. No
+  single `make signoff` has yet run both parts after each other from one commit.
+
+Closure history, in the run records: the clock edges of the capture registers missed the limit in runs 015 to 021
+(217.3 ps at typical in run 021) and were closed in run 023, once the tree stage put a repeater among every group
+of clock sinks that a memory separates from its driver; the last slew and capacitance misses (one memory input and
+three pins in run 021) closed when the timing ECO began to read them from sign-off's extraction instead of
+placement estimates.
 
 ## RTL changes since freeze
 
@@ -114,11 +131,11 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/tre.toml` and our own checks with their failing cases (about three hours on 8 cores, run 021; outside CI) |
+| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base` or `PART=eco` runs one part. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
 | `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
 | `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
-| `make views`, `make views-check`, `make views-check-broken` | the hand-off views of a routed revision (`VIEW_VARIANT`, default `eco2`): GDS, LEF abstract, netlists, SPEF and Liberty models per corner, SDC per mode, pin order; their read-back and the model-against-flat check (doc/integration.rst) |
+| `make views`, `make views-check`, `make views-check-broken` | the hand-off views of a routed revision (`VIEW_VARIANT`, default `eco2`; `VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml` for the ECO revision): GDS, LEF abstract, netlists, SPEF and Liberty models per corner, SDC per mode, pin order; their read-back and the model-against-flat check (doc/integration.rst) |
 | `make eco-rtl`, `make eco-bench` | the ECO A and A+B copies of the RTL, model and cases (eco/a, eco/b) and the bench on the base and both copies |
 | `make eco-a`, `make eco-ab` | the functional ECOs on the routed base: synthesis of the patched RTL and the cone import into `eco2`'s final database (variants `eco_a`, `eco_ab`) |
 
