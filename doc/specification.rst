@@ -409,10 +409,15 @@ Sizes and margins
 * Port registers. Sign-off holds the registers at ports within 0.5 ns of the mean clock arrival at slow. After the
   tree, every buffer between a port register more than 0.3 ns late and the root becomes an ``sg13g2_buf_16``, which
   leaves 0.2 ns for routing. None was more than 0.3 ns early on runs 014 and 019.
-* Clock edges. The limit of 150 ps at typical is about 0.2 ns at slow. After the tree, a leaf whose slowest register
-  edge exceeds 0.16 ns at slow on placement estimates gets a stronger driver, and registers still over it get a
-  repeater for each group of up to six within 100 um. On long leaf nets the estimate gave edges up to 2.05 times
-  faster than routing made them (run 021), so this limit does not yet catch every slow register.
+* Clock edges. The limit of 150 ps at typical is about 0.18 ns at slow. Routing ends at Metal5, so no wire crosses
+  a memory, while the placement estimate draws straight across: after the tree, every clock sink that a memory
+  separates from its driver on both L-shaped paths goes behind a repeater among its group (up to six within
+  100 um). Then a leaf whose slowest register edge exceeds 0.13 ns at slow on placement estimates gets a stronger
+  driver, and registers still over it get such a repeater. Where no memory stands in the way, routing made edges
+  at most 1.31 times slower than the estimate (run 021). Run 023's slowest edge was 105 ps at typical.
+* Slew and capacitance in the timing ECO. The ECO reads the pins within 10% of their limit from sign-off's
+  extraction before it changes anything, and gives each of their nets a repeater halfway between driver and loads,
+  since the resizer's own repair estimates every net again from placement.
 
 Clock gating
 ------------
