@@ -42,8 +42,9 @@ Commits
 * 166bad1: the flow of run 023 (clock sinks behind memories, electrical repair on extracted parasitics).
 * 98fce24: the pending list emptied before run 023's sign-off.
 * 9a880e4: ``make signoff`` with the ECO part, run for run 024.
-* The commit of this note: the configuration of ECO A alone, the run records, ``runs/signoff.csv`` from runs 023
-  and 024, README and doc/integration.rst.
+* 1fb79c6 and the commits after it, up to the tag ``release-1.0``: the configuration of ECO A alone, the run
+  records, ``runs/signoff.csv`` from runs 023 and 024, README, doc/integration.rst and the specification's flow
+  notes. None of them changes a file that the flow or the RTL reads.
 
 Not checked
 -----------

@@ -36,7 +36,7 @@ checkout at commit 166bad1 with the pending list emptied (commit 98fce24), for t
 part of the same script (`PART=eco`, commit 9a880e4) in that checkout, for the ECO revisions, unless a row names
 another run. Commits after 9a880e4 change only documents, run records, `runs/signoff.csv`, a comment of
 `signoff/tre_eco.toml`, and the sign-off configuration of ECO A alone with its line in `scripts/signoff.sh`. Release
-1.0 is the commit tagged `release-1.0`, which adds the release note.
+1.0 is the commit tagged `release-1.0`.
 
 | Target | Requirement | Base (run 023) | ECO revision (run 024) |
 |---|---|---|---|
