@@ -23,7 +23,11 @@ Layout
            59 cells added (6 fanout buffers on 6 nets), 21 removed; moved 0, resized 0; legalized within 10.3 um
            changed registers, worst setup slack 0.968 ns, hold 0.161 ns; 139 nets routed again; 382 s
 
-Each stage ends with the router clean, antennas repaired and fill restored. The cell counts are those of run 022 on
+.. image:: img/024-eco-ab-layout.png
+
+The final layout of the ECO revision shows no change from run 023's at this scale: ECO A's cells stand in the
+lanes' timing-error stages and ECO B's beside the sequencer and register file. Each stage ends with the router
+clean, antennas repaired and fill restored. The cell counts are those of run 022 on
 run 021's base, whose placement before the clock tree is the same.
 
 Sign-off
