@@ -65,7 +65,7 @@ idle-power-broken:
 	mkdir -p $(CHECKS_CASES)
 	python3 tests/cases/idle_power_broken.py $(POWER_DESIGN) $(CHECKS_CASES)/idle_power_broken.v
 	! python3 scripts/idle_power.py $(CHECKS_CASES)/idle_power_broken.v $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	    --out $(CHECKS_WORK)/idle_power_broken > $(CHECKS_CASES)/idle_power_broken.log 2>&1
+	    --bench $(POWER_BENCH) --out $(CHECKS_WORK)/idle_power_broken > $(CHECKS_CASES)/idle_power_broken.log 2>&1
 	cat $(CHECKS_CASES)/idle_power_broken.log
 	grep -q "^idle_power: FAIL, idle standard-cell power is" $(CHECKS_CASES)/idle_power_broken.log
 	@echo "idle-power-broken: the idle power check failed with 2,000 registers toggling between turnarounds, as it must"

@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 # OPTIONS
-# --source=DIR takes the RTL and the bench from a patched copy (build/eco_rtl/ab for the ECO revision).
+# --source=DIR takes the RTL and the bench from a patched copy (build/eco_rtl/ab for the ECO revision). Each option
+# adds to the name of the output folder, so that the runs of one sequence keep their own logs.
 out=build/fourstate
 source=.
 defines=()
@@ -14,16 +15,16 @@ for option in "$@"; do
   case "$option" in
     --source=*)
       source=${option#--source=}
-      out=build/fourstate-$(basename "$source")
+      out=$out-$(basename "$source")
       ;;
     --lanes=*)
       lanes=${option#--lanes=}
-      out=build/fourstate-lanes$lanes
+      out=$out-lanes$lanes
       ;;
     --skip-reset)
       # Deliberately broken case: the resets are never asserted, so the check must fail.
       defines+=(-DFOURSTATE_SKIP_RESET)
-      out=build/fourstate-skip-reset
+      out=$out-skip-reset
       ;;
     *)
       echo "fourstate: unknown option $option" >&2

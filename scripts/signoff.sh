@@ -7,6 +7,7 @@
 #   RECORD=1 bash scripts/signoff.sh   each sign-off run also renews its rows of runs/signoff.csv
 #   RELEASE=1 bash scripts/signoff.sh  each sign-off run applies the release bars, against the recorded figures
 #   PART=base or PART=eco              one revision only; eco needs the base's routed database in build/
+#   PART=eco-broken                    the ECO revision's failing cases alone, on its results in build/
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,11 +43,11 @@ fi
 
 part=${PART:-all}
 case "$part" in
-    all | base | eco) ;;
-    *) echo "signoff.sh: PART is all, base or eco, not $part"; exit 2 ;;
+    all | base | eco | eco-broken) ;;
+    *) echo "signoff.sh: PART is all, base, eco or eco-broken, not $part"; exit 2 ;;
 esac
 
-if [ "$part" != eco ]; then
+if [ "$part" = all ] || [ "$part" = base ]; then
     check flow make --no-print-directory eco NUM_CORES="$NUM_CORES"
     check signoff signoff run signoff/tre.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre
     check stage-report make --no-print-directory stage-report
@@ -68,10 +69,23 @@ fi
 # ECO REVISION
 # ECO A and then ECO B on the base's routed database (eco/layout.mk), the sign-off of both together and of ECO A
 # alone, and the own checks on the revision with both, each with the patched copy's bench or RTL where the check
-# simulates. The checks' failing cases are the base's: the
-# checks are the same code.
-if [ "$part" != base ]; then
-    eco_checks=build/checks/eco_ab
+# simulates, and each check's failing case on a spoiled copy of that revision.
+eco_checks=build/checks/eco_ab
+eco_broken() {
+    check eco-scan-flush-broken make --no-print-directory scan-flush-broken CHECKS_VARIANT=eco_ab \
+        CHECKS_WORK=$eco_checks
+    check eco-idle-power-broken make --no-print-directory idle-power-broken CHECKS_VARIANT=eco_ab \
+        CHECKS_WORK=$eco_checks POWER_BENCH=build/eco_rtl/ab/design_root.json
+    check eco-clock-lead-broken make --no-print-directory clock-lead-broken CHECKS_VARIANT=eco_ab \
+        CHECKS_WORK=$eco_checks
+    check eco-port-clock-broken make --no-print-directory port-clock-broken PORT_CLOCK_VARIANT=eco_ab \
+        PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
+    check eco-fourstate-broken bash -c '! bash scripts/fourstate.sh --source=build/eco_rtl/ab --skip-reset'
+    check eco-views-broken make --no-print-directory views-check-broken VIEW_VARIANT=eco_ab \
+        VIEW_SIGNOFF=signoff/tre_eco.toml
+}
+
+if [ "$part" = all ] || [ "$part" = eco ]; then
     check eco-layout make --no-print-directory eco-ab ECO_THREADS="$NUM_CORES"
     check eco-signoff signoff run signoff/tre_eco.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco
     check eco-a-signoff signoff run signoff/tre_eco_a.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco_a
@@ -85,6 +99,12 @@ if [ "$part" != base ]; then
         PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
     check eco-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
     check eco-views make --no-print-directory views views-check VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml
+    eco_broken
+fi
+
+# The ECO revision's failing cases alone, on its built results.
+if [ "$part" = eco-broken ]; then
+    eco_broken
 fi
 
 for name in "${failures[@]}"; do
