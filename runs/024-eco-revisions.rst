@@ -73,4 +73,9 @@ Own checks on the ECO revision
     views       views_check PASS, every timed port arc of the model within 20 ps of the flat block
                 (largest 6.5, 6.3 and 5.9 ps at slow, typical and fast); read-back within 1 ps
 
-The failing cases of these checks ran on the base in run 023; the checks are the same code.
+Each check's failing case ran on a spoiled copy of the ECO revision afterwards, in the same checkout at commit
+4c0dd98 (``PART=eco-broken NUM_CORES=8 bash scripts/signoff.sh``), and ended ``6 passed, 0 failed``: the scan
+flush failed on chains 2, 4 and 6, idle power on the netlist with 2,000 registers toggling between turnarounds (with
+the patched bench), clock lead on the delayed memory clock, port clock and leaf fanout on the delayed port register
+and crowded leaf, four-state with the resets skipped on the patched RTL (``FOURSTATE FAIL``), and the model check
+on the spoiled model (four arcs 100 to 424 ps off), the cut table and the missing table.

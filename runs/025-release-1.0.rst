@@ -44,7 +44,8 @@ Commits
 * 9a880e4: ``make signoff`` with the ECO part, run for run 024.
 * 1fb79c6 and the commits after it, up to the tag ``release-1.0``: the configuration of ECO A alone, the run
   records, ``runs/signoff.csv`` from runs 023 and 024, README, doc/integration.rst and the specification's flow
-  notes. None of them changes a file that the flow or the RTL reads.
+  notes, and (4c0dd98) the ECO revision's failing cases in ``make signoff``. None of them changes a file that the
+  flow or the RTL reads.
 
 Not checked
 -----------
@@ -52,5 +53,4 @@ Not checked
 * Metal density: sign-off's DRC notes that density was not checked, and no metal fill is drawn beyond the flow's
   filler cells. Fill and the density check are left to the chip.
 * The memories are black boxes to DRC and LVS, which check them only at their edge (the kit's views).
-* The failing cases of the own checks ran on the base only; on the ECO revision the same checks ran without them.
 * The activity behind the power figures comes from simulation without cell delays, so glitch power is left out.

@@ -35,8 +35,9 @@ The figures below come from run 023, `make signoff` (`RECORD=1 NUM_CORES=8 bash 
 checkout at commit 166bad1 with the pending list emptied (commit 98fce24), for the base, and from run 024, the ECO
 part of the same script (`PART=eco`, commit 9a880e4) in that checkout, for the ECO revisions, unless a row names
 another run. Commits after 9a880e4 change only documents, run records, `runs/signoff.csv`, a comment of
-`signoff/tre_eco.toml`, and the sign-off configuration of ECO A alone with its line in `scripts/signoff.sh`. Release
-1.0 is the commit tagged `release-1.0`.
+`signoff/tre_eco.toml`, the sign-off configuration of ECO A alone, and `scripts/signoff.sh`, `scripts/checks.mk`
+and `scripts/fourstate.sh` for the ECO revision's failing cases (commit 4c0dd98). Release 1.0 is the commit tagged
+`release-1.0`.
 
 | Target | Requirement | Base (run 023) | ECO revision (run 024) |
 |---|---|---|---|
@@ -73,15 +74,16 @@ revision), the constraints of both modes, the floorplan, pin, grid, scan, clock-
 flow's parasitics fitted to sign-off's extraction (run 018), global and detailed routing without overflow or
 violation, the timing ECO stage on the routed database, and every sign-off check of both revisions: setup and hold
 at every corner, clock edges, port skew, slew, capacitance and fanout, idle power, DRC, LVS. Our own scan-flush,
-four-state, floorplan, clock-lead, port-clock, leaf-fanout and idle-power checks pass on both revisions, each with
-its failing case on the base. The hand-off views of both revisions are built and read back (`make views views-check`: every model within 6.9 ps of the flat block at every corner, read-back within 1 ps).
+four-state, floorplan, clock-lead, port-clock, leaf-fanout and idle-power checks pass on both revisions, and each
+fails on its spoiled copy of both (the ECO revision's failing cases by `PART=eco-broken` at commit 4c0dd98, run
+024). The hand-off views of both revisions are built and read back (`make views views-check`: every model within
+6.9 ps of the flat block at every corner, read-back within 1 ps).
 
 What is open or not checked:
 
 - Metal density: sign-off's DRC notes that density was not checked, and no metal fill is drawn beyond the flow's
   filler cells. Fill and the density check are left to the chip.
 - The memories are black boxes to DRC and LVS, which check them only at their edge (the kit's views).
-- The failing cases of our own checks ran on the base only; on the ECO revision the same checks ran without them.
 - Power figures come from simulation without cell delays, so glitch power is left out.
 - The mutants that survive (1 of 30, 2 of 20) are argued in the test plan, not caught.
 - How the runs were made: run 023 started at commit 166bad1, and the pending list was emptied (98fce24) in that
@@ -131,7 +133,7 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base` or `PART=eco` runs one part. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
+| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base` or `PART=eco` runs one part, `PART=eco-broken` the ECO revision's failing cases alone. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
 | `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
 | `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
