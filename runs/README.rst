@@ -34,6 +34,9 @@ run                    stage        WNS ns    TNS ns     hold ns    overflow  DR
 020 idle clock gates   signoff      +0.145    0.0        met        0         --     --
 021 margins, edges     signoff      +0.145    0.0        met        0         0      786,406
 022 ECO A and B        signoff      +0.122    0.0        met        0         --     787,490
+023 memory crossings   signoff      +0.119    0.0        met        0         0      788,235
+024 ECO revisions      signoff      +0.112    0.0        met        0         0      789,322
+025 release 1.0        signoff      +0.112    0.0        met        0         0      789,322
 =====================  ===========  ========  =========  =========  ========  =====  ===========
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -45,9 +48,12 @@ Run 014's figures are those of signoff's parasitics read by the first ECO round 
 judged in full), and its global route had no overflow. Runs 015 and 017 ran only the checks that an ECO moves. The
 sign-off runs of 019 and 020 ended before DRC (019 was stopped to free the cores, 020's process ended without a
 verdict), so their rows come from the checks that had finished. Run 022 is the ECO revision's sign-off limited to
-the checks that its layout moves.
+the checks that its layout moves. Runs 023 (the base) and 024 (the ECO revision with ECO A and B, whose row is
+given; ECO A alone read +0.116 ns and 788,694 um2, see its record) are the first with SIGNOFF PASS, and run 025 holds the
+release runs of both, whose row is the ECO revision's.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in run 021; that command generates it.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in runs 023 and 024 for ``tre``, ``tre_eco``
+and ``tre_eco_a``; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 
