@@ -8,36 +8,36 @@ clock tree it is read with ideal clocks. Overflow is the global router's total, 
 without fill. A dash marks a figure the run did not reach. The records beside this file hold the tool's lines,
 the diagnosis and the fix of each run that decided something.
 
-=====================  ===========  ========  =========  =========  ========  =====  ===========
-run                    stage        WNS ns    TNS ns     hold ns    overflow  DRC    area um2
-=====================  ===========  ========  =========  =========  ========  =====  ===========
-000 trial synthesis    synthesis    --        --         --         --        --     631,785
-001 first placement    placement    -3.128    -1006.2    --         --        --     808,976
-002 placed timing      placement    -0.662    -20.5      --         --        --     811,133
-003 row-M congestion   global route -1.719    -425.9     -0.455     2,969     --     about 952,000
-004 memory clock       global route -2.692    -211.6     -0.441     162       --     about 947,000
-005 lead near 1.1 ns   global route -3.639    -188.6     -0.796     1,037     --     about 934,000
-006 checkpoint band B  global route -1.513    -192.4     -0.481     2         --     about 939,000
-007 LANES = 4 placed   placement    -0.027    -0.058     --         --        --     718,305
-008 L4, ckpt band B    global route -2.748    -315.6     -0.313     297       --     --
-009 more route rounds  global route -3.050    -278.2     -0.310     0         --     --
-010 first full pass    signoff      -1.680    -17.73     -0.136     0         0      832,620
-011 clock buffers      clock tree   +0.003    0.0        --         --        --     --
-012 buf_8 tree, full   signoff      -1.652    -43.64     -0.133     0         0      784,889
-013 timing ECO         signoff      -0.473    -6.04      -0.125     0         0      796,157
-014 clean checkout     extracted    -0.773    --         -0.142     0         --     --
-015 ECO, estimates     signoff      -0.290    -3.12      -0.011     --        --     --
-016 two ECO rounds     signoff      -0.302    -2.80      met        0         0      810,370
-017 ECO, port regs     signoff      -0.219    -1.29      met        --        --     --
-018 RC correlation     global route -0.801    --         --         --        --     --
-019 calibrated flow    signoff      -0.094    -0.38      met        0         --     785,976
-020 idle clock gates   signoff      +0.145    0.0        met        0         --     --
-021 margins, edges     signoff      +0.145    0.0        met        0         0      786,406
-022 ECO A and B        signoff      +0.122    0.0        met        0         --     787,490
-023 memory crossings   signoff      +0.119    0.0        met        0         0      788,235
-024 ECO revisions      signoff      +0.112    0.0        met        0         0      789,322
-025 release 1.0        signoff      +0.112    0.0        met        0         0      789,322
-=====================  ===========  ========  =========  =========  ========  =====  ===========
+=====================  ============  ======  =======  =======  ========  ===  =============
+run                    stage         WNS ns  TNS ns   hold ns  overflow  DRC  area um2
+=====================  ============  ======  =======  =======  ========  ===  =============
+000 trial synthesis    synthesis     --      --       --       --        --   631,785
+001 first placement    placement     -3.128  -1006.2  --       --        --   808,976
+002 placed timing      placement     -0.662  -20.5    --       --        --   811,133
+003 row-M congestion   global route  -1.719  -425.9   -0.455   2,969     --   about 952,000
+004 memory clock       global route  -2.692  -211.6   -0.441   162       --   about 947,000
+005 lead near 1.1 ns   global route  -3.639  -188.6   -0.796   1,037     --   about 934,000
+006 checkpoint band B  global route  -1.513  -192.4   -0.481   2         --   about 939,000
+007 LANES = 4 placed   placement     -0.027  -0.058   --       --        --   718,305
+008 L4, ckpt band B    global route  -2.748  -315.6   -0.313   297       --   --
+009 more route rounds  global route  -3.050  -278.2   -0.310   0         --   --
+010 first full pass    signoff       -1.680  -17.73   -0.136   0         0    832,620
+011 clock buffers      clock tree    +0.003  0.0      --       --        --   --
+012 buf_8 tree, full   signoff       -1.652  -43.64   -0.133   0         0    784,889
+013 timing ECO         signoff       -0.473  -6.04    -0.125   0         0    796,157
+014 clean checkout     extracted     -0.773  --       -0.142   0         --   --
+015 ECO, estimates     signoff       -0.290  -3.12    -0.011   --        --   --
+016 two ECO rounds     signoff       -0.302  -2.80    met      0         0    810,370
+017 ECO, port regs     signoff       -0.219  -1.29    met      --        --   --
+018 RC correlation     global route  -0.801  --       --       --        --   --
+019 calibrated flow    signoff       -0.094  -0.38    met      0         --   785,976
+020 idle clock gates   signoff       +0.145  0.0      met      0         --   --
+021 margins, edges     signoff       +0.145  0.0      met      0         0    786,406
+022 ECO A and B        signoff       +0.122  0.0      met      0         --   787,490
+023 memory crossings   signoff       +0.119  0.0      met      0         0    788,235
+024 ECO revisions      signoff       +0.112  0.0      met      0         0    789,322
+025 release 1.0        signoff       +0.112  0.0      met      0         0    789,322
+=====================  ============  ======  =======  =======  ========  ===  =============
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
 timing is signoff's (slack check, worst of both modes; TNS summed over the missing endpoints), DRC is the kit's
