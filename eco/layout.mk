@@ -10,7 +10,8 @@ ECO_HOME = $(FLOW_WORK)/results/ihp-sg13g2/tre
 ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ECO_THREADS)
-ECO_SCRIPTS = $(CURDIR)/eco/layout/functional.tcl $(CURDIR)/eco/layout/cones.py
+ECO_SCRIPTS = $(CURDIR)/eco/layout/functional.tcl $(CURDIR)/eco/layout/database.tcl $(CURDIR)/eco/layout/cones.py \
+    $(CURDIR)/flow/spare_mix.tcl
 
 # The design's source list with each file taken from a patched copy of the RTL; the copy's own list once it exists.
 eco_rtl_files = $(shell python3 -c 'import json, os, sys; \
@@ -53,3 +54,32 @@ ECO_A_NETLIST ?= $(ECO_HOME)/eco_a_synth/1_2_yosys.v
 ECO_AB_NETLIST ?= $(ECO_HOME)/eco_ab_synth/1_2_yosys.v
 $(eval $(call eco_layout,eco_a,$(ECO_BASE_VARIANT),$(ECO_A_NETLIST),$(CURDIR)/eco/layout/eco_a.tcl))
 $(eval $(call eco_layout,eco_ab,eco_a,$(ECO_AB_NETLIST),$(CURDIR)/eco/layout/eco_b.tcl))
+
+# METAL-ONLY REVISION
+# ECO A and ECO B together laid on metal and vias alone over the base's spare cells (eco/layout/metal.tcl). The A+B
+# RTL is synthesized with only the spare logic types allowed, registers mapped to sg13g2_dfrbp_1 as in the base.
+METAL_SCRIPTS = $(CURDIR)/eco/layout/metal.tcl $(CURDIR)/eco/layout/database.tcl $(CURDIR)/eco/layout/cones.py \
+    $(CURDIR)/flow/spare_mix.tcl
+METAL_DONT_USE = $(shell python3 $(CURDIR)/eco/layout/metal_dont_use.py --liberty $(ECO_LIBERTY) \
+    --mix $(CURDIR)/flow/spare_mix.tcl || echo failed)
+.PHONY: eco-metal eco-metal-synth
+eco-metal: $(ECO_HOME)/metal/6_final.gds
+eco-metal-synth: $(ECO_HOME)/eco_metal_synth/1_2_yosys.v
+
+$(ECO_HOME)/eco_metal_synth/1_2_yosys.v: $(ECO_AB_RTL) $(CURDIR)/flow/spare_mix.tcl $(CURDIR)/eco/layout/metal_dont_use.py
+	@test "$(METAL_DONT_USE)" != failed || { echo "eco-metal-synth: eco/layout/metal_dont_use.py failed"; exit 1; }
+	$(ECO_ORFS) FLOW_VARIANT=eco_metal_synth TRE_RTL_FILES="$(ECO_AB_RTL)" DONT_USE_CELLS="$(METAL_DONT_USE)" synth
+
+$(ECO_HOME)/metal/6_1_fill.odb: $(ECO_HOME)/$(ECO_BASE_VARIANT)/6_final.odb $(ECO_HOME)/eco_metal_synth/1_2_yosys.v \
+    $(METAL_SCRIPTS)
+	mkdir -p $(ECO_HOME)/metal
+	cp $(ECO_HOME)/$(ECO_BASE_VARIANT)/5_route.sdc $(ECO_HOME)/metal/5_route.sdc
+	$(ECO_ORFS) FLOW_VARIANT=metal run RUN_SCRIPT=$(CURDIR)/eco/layout/metal.tcl \
+	    TRE_ECO_START=$(ECO_HOME)/$(ECO_BASE_VARIANT)/6_final.odb TRE_ECO_NETLIST=$(ECO_HOME)/eco_metal_synth/1_2_yosys.v \
+	    TRE_ECO_LIBERTY=$(ECO_LIBERTY) TRE_ECO_CONES=$(CURDIR)/eco/layout/cones.py RUN_LOG_NAME_STEM=6_0_metal
+	test -f $@
+
+$(ECO_HOME)/metal/6_final.gds: $(ECO_HOME)/metal/6_1_fill.odb
+	$(ECO_ORFS) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds elapsed
+
+$(ECO_HOME)/metal/6_final.odb: $(ECO_HOME)/metal/6_final.gds ;

@@ -70,6 +70,8 @@ export PDN_TCL = $(TRE_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare groups are placed and fixed before global placement (flow/spares.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(TRE_FLOW)/spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(TRE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_FLOW)/detail_place.tcl
 

@@ -92,6 +92,9 @@ puts "eco: [dict size $electrical_nets] nets within [expr {int(100 * $electrical
 # delayed six read-capture registers by 0.26 ns and broke the port skew limit (run 015). Nets that drive other
 # clock buffers come first, so that the leaves below them are judged on the mended edge.
 set slew_limit 0.18
+# Spare flops are left out of the registers judged and repeated here: a change that uses one takes its clock as the
+# tree gave it (flow/spare_mix.tcl).
+source [file join [file dirname [info script]] spare_mix.tcl]
 set micron [$block getDbUnitsPerMicron]
 proc clock_driver {name} {
     return [expr {[string match clkbuf_* $name] || [string match eco_clkbuf_* $name]}]
@@ -101,6 +104,7 @@ proc worst_register_edge {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
         set master [[$iterm getInst] getMaster]
+        if {[tre_is_spare [$iterm getInst]]} continue
         if {[$master isSequential] && ![$master isBlock]} {
             set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
         }
@@ -175,6 +179,7 @@ foreach candidate [concat $branches $leaves] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
         set inst [$iterm getInst]
         if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        if {[tre_is_spare $inst]} continue
         if {[dict exists $port_registers [$inst getName]]} continue
         set edge [get_property [get_pins [$iterm getName]] slew_max]
         if {$edge <= $slew_limit} continue

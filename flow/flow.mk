@@ -52,7 +52,7 @@ eco:
 eco-stages: $(ECO_RESULTS)/6_final.gds
 
 ECO_SIGNOFF = $(CURDIR)/build/signoff/$(ECO_VARIANT)-input
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM)/6_final.odb $(CURDIR)/flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROM)/6_final.odb $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/spare_mix.tcl
 	mkdir -p $(ECO_RESULTS)
 	signoff run signoff/tre.toml -D variant=$(ECO_FROM_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_SIGNOFF)
 	cp $(ECO_FROM)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
@@ -183,3 +183,31 @@ port-clock-broken:
 	grep -q "^port_clock: FAIL" $(PORT_CLOCK_LOG)/broken.log
 	grep -q "^leaf_fanout: FAIL" $(PORT_CLOCK_LOG)/broken.log
 	@echo "port-clock-broken: both checks failed on the spoiled copy, as they must"
+
+# SPARE CELLS
+# Count, area and share of the spare groups, each group against its mix, and the distance from the logic to them
+# (flow/report_spares.tcl), on the final database of a variant; the failing case deletes a spare flop and unties a
+# spare input in memory.
+SPARE_VARIANT ?= eco2
+SPARE_MODE ?= base
+SPARE_DESIGN = $(FLOW_WORK)/results/ihp-sg13g2/tre/$(SPARE_VARIANT)/6_final.odb
+SPARE_OUT = $(CURDIR)/build/checks/spares/$(SPARE_VARIANT)
+.PHONY: spare-report spare-report-broken
+spare-report:
+	@test -f $(SPARE_DESIGN) || { echo "spare-report: no $(SPARE_DESIGN)"; exit 1; }
+	mkdir -p $(SPARE_OUT)
+	TRE_DESIGN=$(SPARE_DESIGN) TRE_REPORT=$(SPARE_OUT)/spares.rpt TRE_SPARES_MODE=$(SPARE_MODE) \
+	    openroad -exit -no_init -threads 4 $(CURDIR)/flow/report_spares.tcl > $(SPARE_OUT)/spares.log 2>&1; \
+	    status=$$?; cat $(SPARE_OUT)/spares.rpt; exit $$status
+	grep -q "^spares: PASS" $(SPARE_OUT)/spares.rpt
+
+spare-report-broken:
+	@test -f $(SPARE_DESIGN) || { echo "spare-report-broken: no $(SPARE_DESIGN)"; exit 1; }
+	mkdir -p $(SPARE_OUT)
+	! TRE_DESIGN=$(SPARE_DESIGN) TRE_REPORT=$(SPARE_OUT)/broken.rpt TRE_SPARES_MODE=$(SPARE_MODE) TRE_SPARES_BROKEN=1 \
+	    openroad -exit -no_init -threads 4 $(CURDIR)/flow/report_spares.tcl > $(SPARE_OUT)/broken.log 2>&1
+	cat $(SPARE_OUT)/broken.rpt
+	grep -q "^FAIL: group g00 holds 1 sg13g2_sdfrbp_1, placed with 2" $(SPARE_OUT)/broken.rpt
+	grep -q "^FAIL: spare_lane0_nand2_1_0: A open" $(SPARE_OUT)/broken.rpt
+	grep -q "^spares: FAIL" $(SPARE_OUT)/broken.rpt
+	@echo "spare-report-broken: the spare check failed with a spare flop gone and a spare input open, as it must"

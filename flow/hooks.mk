@@ -7,7 +7,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(TRE_FLOW_DIR)scan.tcl $(TRE_FLOW_DIR)slots.t
     $(TRE_FLOW_DIR)fastroute.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(TRE_FLOW_DIR)slots.tcl
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TRE_FLOW_DIR)slots.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(TRE_FLOW_DIR)global_place.tcl $(TRE_FLOW_DIR)capture.tcl $(TRE_FLOW_DIR)chains.tcl $(TRE_FLOW_DIR)scan_ports.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(TRE_FLOW_DIR)spares.tcl $(TRE_FLOW_DIR)spare_mix.tcl $(TRE_FLOW_DIR)global_place.tcl $(TRE_FLOW_DIR)capture.tcl $(TRE_FLOW_DIR)chains.tcl $(TRE_FLOW_DIR)scan_ports.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(TRE_FLOW_DIR)detail_place.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(TRE_FLOW_DIR)repair.tcl $(TRE_FLOW_DIR)memory_clock.tcl $(TRE_FLOW_DIR)clock_tree.mk
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Rebuilds the block from the committed files to GDS, runs the sign-off command on it, then the project's own
 # checks on the final database and their failing cases; then the same for the ECO revision (ECO A and ECO B on the
-# routed base, signoff/tre_eco.toml), and the hand-off views of both. Ends with one line of counts. Outside CI: about
-# five hours at 8 cores.
+# routed base, signoff/tre_eco.toml), for the metal-only revision (both ECOs on the base's spare cells,
+# signoff/tre_metal.toml), and the hand-off views of all three. Ends with one line of counts. Outside CI: about
+# seven hours at 8 cores.
 #   bash scripts/signoff.sh            the whole sequence
 #   RECORD=1 bash scripts/signoff.sh   each sign-off run also renews its rows of runs/signoff.csv
 #   RELEASE=1 bash scripts/signoff.sh  each sign-off run applies the release bars, against the recorded figures
-#   PART=base or PART=eco              one revision only; eco needs the base's routed database in build/
+#   PART=base, PART=eco or PART=metal  one revision only; eco and metal need the base's routed database in build/
 #   PART=eco-broken                    the ECO revision's failing cases alone, on its results in build/
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -43,8 +44,8 @@ fi
 
 part=${PART:-all}
 case "$part" in
-    all | base | eco | eco-broken) ;;
-    *) echo "signoff.sh: PART is all, base, eco or eco-broken, not $part"; exit 2 ;;
+    all | base | eco | metal | eco-broken) ;;
+    *) echo "signoff.sh: PART is all, base, eco, metal or eco-broken, not $part"; exit 2 ;;
 esac
 
 if [ "$part" = all ] || [ "$part" = base ]; then
@@ -64,6 +65,8 @@ if [ "$part" = all ] || [ "$part" = base ]; then
     check fourstate-broken make --no-print-directory fourstate-broken
     check views make --no-print-directory views views-check
     check views-broken make --no-print-directory views-check-broken
+    check spares make --no-print-directory spare-report
+    check spares-broken make --no-print-directory spare-report-broken
 fi
 
 # ECO REVISION
@@ -99,7 +102,41 @@ if [ "$part" = all ] || [ "$part" = eco ]; then
         PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
     check eco-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
     check eco-views make --no-print-directory views views-check VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml
+    check eco-spares make --no-print-directory spare-report SPARE_VARIANT=eco_ab
+    check eco-a-spares make --no-print-directory spare-report SPARE_VARIANT=eco_a
     eco_broken
+fi
+
+# METAL-ONLY REVISION
+# ECO A and ECO B on the base's spare cells, metal and vias alone (eco/layout/metal.tcl), its sign-off, and the own
+# checks on it with the A+B copy's bench or RTL where the check simulates, each with its failing case.
+metal_checks=build/checks/metal
+if [ "$part" = all ] || [ "$part" = metal ]; then
+    check metal-layout make --no-print-directory eco-metal ECO_THREADS="$NUM_CORES"
+    check metal-signoff signoff run signoff/tre_metal.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_metal
+    check metal-floorplan make --no-print-directory check-floorplan FLOW_VARIANT=metal FLOORPLAN_STAGE=6_final.odb
+    check metal-scan-flush make --no-print-directory scan-flush CHECKS_VARIANT=metal CHECKS_WORK=$metal_checks
+    check metal-idle-power make --no-print-directory idle-power CHECKS_VARIANT=metal CHECKS_WORK=$metal_checks \
+        POWER_BENCH=build/eco_rtl/ab/design_root.json
+    check metal-clock-lead make --no-print-directory clock-lead CHECKS_VARIANT=metal CHECKS_WORK=$metal_checks
+    check metal-port-clock make --no-print-directory port-clock PORT_CLOCK_VARIANT=metal \
+        PORT_CLOCK_SPEF="$PWD/build/signoff/tre_metal/parasitics/slow_1p08V_125C.spef" \
+        PORT_CLOCK_LOG="$PWD/$metal_checks/port_clock"
+    check metal-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
+    check metal-views make --no-print-directory views views-check VIEW_VARIANT=metal VIEW_SIGNOFF=signoff/tre_metal.toml
+    check metal-spares make --no-print-directory spare-report SPARE_VARIANT=metal SPARE_MODE=metal
+    check metal-scan-flush-broken make --no-print-directory scan-flush-broken CHECKS_VARIANT=metal \
+        CHECKS_WORK=$metal_checks
+    check metal-idle-power-broken make --no-print-directory idle-power-broken CHECKS_VARIANT=metal \
+        CHECKS_WORK=$metal_checks POWER_BENCH=build/eco_rtl/ab/design_root.json
+    check metal-clock-lead-broken make --no-print-directory clock-lead-broken CHECKS_VARIANT=metal \
+        CHECKS_WORK=$metal_checks
+    check metal-port-clock-broken make --no-print-directory port-clock-broken PORT_CLOCK_VARIANT=metal \
+        PORT_CLOCK_LOG="$PWD/$metal_checks/port_clock"
+    check metal-fourstate-broken bash -c '! bash scripts/fourstate.sh --source=build/eco_rtl/ab --skip-reset'
+    check metal-views-broken make --no-print-directory views-check-broken VIEW_VARIANT=metal \
+        VIEW_SIGNOFF=signoff/tre_metal.toml
+    check metal-spares-broken make --no-print-directory spare-report-broken SPARE_VARIANT=metal SPARE_MODE=metal
 fi
 
 # The ECO revision's failing cases alone, on its built results.

@@ -18,29 +18,19 @@ set work [file join $::env(OBJECTS_DIR) $eco]
 file mkdir $work
 
 # CONNECTIONS OF THE ROUTED DATABASE
-# Fill and other cells without a signal pin are left out.
+source [file join [file dirname [info script]] database.tcl]
 set started [clock seconds]
-set dump [open $work/database.txt w]
-set before [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match sg13g2_fill_* [$master getName]]} continue
-    dict set before [$inst getName] [list [$master getName] [$inst getLocation]]
-    lassign [$inst getLocation] x y
-    puts $dump [format "I\t%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [$master getName] [expr {$x / $micron}] \
-        [expr {$y / $micron}] [$inst getPlacementStatus]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        puts $dump "P\t[[$iterm getMTerm] getName]\t[[$iterm getMTerm] getIoType]\t[$net getName]"
+set before [tre_dump_database $block $work/database.txt]
+
+# Spare cells stay as they are: the patch never removes one (flow/spare_mix.tcl).
+proc spare_names {} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]]} { lappend names [$inst getName] }
     }
+    return [lsort $names]
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
-    puts $dump "B\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
-}
-close $dump
+set spares_before [spare_names]
 
 # PATCH FROM THE NEW NETLIST
 set cone_args [list --database $work/database.txt --netlist $::env(TRE_ECO_NETLIST) \
@@ -93,6 +83,7 @@ foreach line $lines {
         }
         remove {
             set inst [find_inst [lindex $fields 1]]
+            if {[string match spare_* [$inst getName]]} { error "$eco: the plan removes spare cell [$inst getName]" }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -319,6 +310,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/${eco}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+set spares_after [spare_names]
+if {$spares_after ne $spares_before} {
+    error "$eco: [llength $spares_before] spare cells before the patch, [llength $spares_after] after"
+}
+puts "$eco: spare cells [llength $spares_before] before the patch, [llength $spares_after] after, the same instances"
 
 set database [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 ord::write_db_cmd $database

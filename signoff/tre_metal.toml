@@ -1,0 +1,93 @@
+name = "tre_metal"
+include = "signoff/tre_metal.limits.toml"
+design = "build/eco_rtl/$copy/design_root.json"
+patience = 3
+
+# The metal-only revision: ECO A and ECO B laid on the base's spare cells with metal and vias alone
+# (eco/layout/metal.tcl). The design file is that of the patched copy with both changes, and the netlist that of its
+# synthesis with the spare logic types alone (eco/layout.mk).
+[vars]
+copy = "ab"
+variant = "metal"
+netlist = "eco_metal_synth"
+start = "eco2"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tre/$netlist/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tre/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tre/$variant/6_final.gds"
+
+# FROZEN LAYOUT
+# Every cell of the base stays where it is with its master, fill included, so that only metal and via masks change;
+# ports, pins, their order, the outline and the clock tree stay as well. ECO B's four flip-flops are spare scan flops
+# that were already sinks of the ungated core clock beside the sequencer.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/tre/$start/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# A metal-only change adds and moves no cell; the spares it takes into use and the cells it leaves dead are in its
+# run record.
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_moved) / placed_cells"
+max = 1.0
+
+[[goal]]
+figure = "eco_resized_cells_pct"
+value = "100.0 * (cells_resized + cells_removed) / placed_cells"
+
+# MEMORIES
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The memory views limit every output to 6.4e-14 pF, a unit slip for 64 fF that no load meets; the constraints hold
+# the outputs to 64 fF (constraints/tre_common.sdc).
+[[timing.macro_pin]]
+name = ["u_ring.gen_macro*.u_sram.u_macro/A_DOUT*", "u_ckpt.u_sram.u_macro/A_DOUT*"]
+reason = "memory view's output capacitance limit of 6.4e-14 pF is a unit slip for 64 fF; the SDC holds them to 64 fF"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tre_shift.sdc"]
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous resets, released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regs.done_level", "u_core_rstsync.held", "u_port_rstsync.held"]
+reason = "request and done levels of the register port handshake, and each domain's reset seen by the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.we_hold", "u_regport.addr_hold", "u_regport.wdata_hold", "u_regs.rdata_hold"]
+reason = "held while the request or done level that qualifies them crosses through its synchronizer"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# POWER
+
+[power]
+workload = "test=workload,cases=cases"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
