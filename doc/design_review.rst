@@ -121,3 +121,53 @@ Second review
      - ``rst_n`` does not clear ``reg_ack``. The request to the core is withdrawn once done arrives, and ``reg_ack``
        stays high until ``reg_req`` and the synchronized done are both low. A new request waits for done to be low.
      - ``reset_core``
+
+Release 1.1 review
+------------------
+
+The plan for spare cells and a metal-only revision was reviewed before the spare stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - On the 1.1 base the cone import counts every spare scan flop as a register that the patched netlist lacks,
+       removes it and closes the scan chain over it, so the frozen clock tree fails on both full-layer revisions and
+       ECO B finds no leaf beside the sequencer whose sinks all match its patterns.
+     - high
+     - Spare instances carry the prefix ``spare_``. The timing ECO, the cone import and the full-layer ECO stage
+       leave them out of their registers, sweeps and leaf tests, and the ECO stage stops if its plan removes one.
+     - RUN_DR10
+   * - DR-11
+     - An ECO net rerouted to a spare group breaks the antenna ratio, and the ECO stage's diode insertion and refill
+       add cells, which a metal-only change cannot have.
+     - high
+     - Each group holds two unconnected ``sg13g2_antennanp``. The metal-only stage runs no diode insertion and no
+       refill, mends an antenna with a spare diode, and stops if a cell would be added or moved.
+     - RUN_DR11
+   * - DR-12
+     - With only the spare types allowed, the one flop type is the scan flop, which synthesis does not map, so ECO
+       B's registers stay generic.
+     - medium
+     - Only the logic types are restricted. Registers map to ``sg13g2_dfrbp_1`` as in the base, and each new
+       register is bound to a spare scan flop on the same clock and gating, its scan pins left on the chain.
+     - RUN_DR12
+   * - DR-13
+     - A grid of 150 to 212 um needs 860 to 1,720 spare cells besides the targeted groups, 2.3 to 4.1% of the
+       placed cells.
+     - medium
+     - The grid pitch follows from the budget left by the targeted groups.
+     - RUN_DR13
+   * - DR-14
+     - Spare flops placed before global placement without a clock stop the scan stitching, which traces each scan
+       flop's clock to a port, and hung on leaves after the tree they push leaves near the sequencer past 6.
+     - medium
+     - Each spare flop is clocked when its group is placed, from its lane's gated clock in the lanes and from
+       ``clk`` elsewhere, so the stitching sees its domain and the tree builder clusters it.
+     - RUN_DR14

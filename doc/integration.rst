@@ -254,6 +254,19 @@ Keep-outs
 * The abstract carries no antenna data. Nets that the chip routes to the block's pins must be checked for antennas
   in the chip's GDS, with a diode beside each block input and beside each gate that a block output drives.
 
+Spare cells
+-----------
+
+From release 1.1 the block carries spare cell groups for changes after the masks are cut (specification, section
+Spare cells). They are placed cells of the netlist, named ``spare_*``, with their inputs tied and their outputs open.
+Their flip-flops are clocked and sit in the scan chains, so the chains are longer than the design's register count
+and a chain's length is taken from the netlist, never from the RTL. The spare cells add no port, pin or timing arc,
+and the views of every revision hold them.
+
+A metal-only revision of the block keeps the outline, pins, abstract and base layers, so the chip takes its GDS,
+netlist, SPEF and Liberty in place of the earlier ones without a change to its own layout. The revision's run record
+lists the layers whose masks change.
+
 Timing models
 -------------
 

@@ -479,6 +479,69 @@ moves at most 1% of the standard cells. The base design leaves room for the two 
   and a scan insertion point is left on that leaf. A set wins over a clear in the same cycle.
 * Free sites are left beside each lane's timing-error logic.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries spare cells, so that a change after the masks are cut can be laid on metal and
+via masks alone. A spare group is a small set of cells placed together with every input on the group's own tie cells
+and every output open. Groups are placed and fixed by ``flow/spares.tcl`` before global placement, and every spare
+instance is named ``spare_<group>_<type>_<n>``.
+
+* Each group holds two scan flip-flops (``sg13g2_sdfrbp_1``), a strong buffer (``sg13g2_buf_8``) and two antenna
+  diodes (``sg13g2_antennanp``), besides its logic cells. The diodes stay unconnected until a change needs one.
+* A tie cell drives at most 8 inputs, the kit's fanout limit. Logic inputs, the buffer's input and each flip-flop's
+  ``D`` are tied low, and each flip-flop's ``RESET_B`` is tied high.
+* A spare flip-flop is clocked when its group is placed: from its lane's gated clock in the lane groups and from
+  ``clk`` elsewhere. The scan stitching sees its domain, the tree builder clusters it with its neighbours within 6
+  sinks a leaf, and it sits in a scan chain with its ``Q`` read only by the next scan input.
+
+The logic types are those of the patches that the cone import builds for ECO A and ECO B on the 1.0 placement, and
+six more that the base's mapping relies on. The metal-only revision maps its whole netlist to the spare types, and
+with the sixteen types of the patches alone that netlist shared so few nets with the base that the patch of both
+changes grew from 202 cells to 1,132. With all 22 types it is 169 cells, 4 of them registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - Place
+     - Logic cells
+   * - ``lane0`` to ``lane3``
+     - beside the centre of the lane's timing-error registers
+     - 39 a lane: 5 inv, 4 nand2, 3 nor2, 3 and3, 3 or2, 2 nor3, 2 nor4, and one each of nand2b, nand3, a21oi,
+       a21o, a22oi, o21ai, nor2b, and2, and4, xnor2, mux2 and buf_2
+   * - ``seq``
+     - beside the sequencer's registers, with two more flip-flops for ECO B's four
+     - 25: 8 nand2, 3 o21ai, 2 nor4, 2 nor2, 2 a21oi, 2 inv, and one each of a21o, nor2b, nand3, nor3, xnor2, buf_2
+   * - ``regs``
+     - beside the register file's registers
+     - 59: 10 a22oi, 9 nand2, 8 inv, 4 nor2, 4 a221oi, 3 nor3, 3 and3, 3 or2, 3 nand4, 2 nor2b, and one each of
+       and2, and4, a21oi, a21o, nor4, nand2b, o21ai, nand3, mux2, buf_2
+   * - ``g00`` and on
+     - on a uniform grid over the standard-cell rows, away from the targeted groups, the memory channels and the
+       row-M opening
+     - 5: inv, nand2, nor2, a21oi, o21ai
+
+On the 1.0 placement ECO A's patch on the restricted netlist needs 93 cells over the four lanes, about 23 a lane,
+against 39 in each lane group. ECO B's needs its four flip-flops and about 18 logic cells beside the sequencer and
+54 beside the register file, by the nearest register centre.
+
+Spare cells, ties included, take at most 2% of the placed standard cells of the final database. They are placed
+when the netlist holds only its logic, 37,272 cells in release 1.0 against 47,334 placed at the end, so the budget
+at placement is 2% of 1.25 times the cells there. The targeted groups take 331 cells and the grid takes the rest in
+groups of 13, at the pitch at which they cover the 3.06 mm2 of rows. The spare report (``make spare-report``) gives
+the count, area and share, checks every group against its mix, and gives the largest distance from a logic cell to
+a group. The cell figure of the mission is the logic count.
+
+A later change uses the spares as follows. Its RTL is synthesized with only the spare logic types allowed and
+registers mapped to ``sg13g2_dfrbp_1``. The cone import builds the patch, binding each new register to the nearest
+free spare flip-flop on the same clock and gating, whose clock, scan pins and ``Q`` net stay. Each new cell then
+takes the nearest free spare of its type, a net over the fanout limit gets spare buffers, an antenna gets a spare
+diode, and each cell that the patch leaves dead is disconnected, tied and kept as a spare. No cell is added, moved or
+resized and fill stays in place, so only metal and via masks change. Scripts that change a routed database leave
+spare cells out of their registers, sweeps and leaf tests and never remove one.
+
 ECO revision
 ------------
 
@@ -541,3 +604,12 @@ The register file makes the clear strobe from the performed read and the address
 the two fields to its read multiplexer, which already carries every register to the port's read data. The set
 decode shares the SEEK cycle decode of the forward start, and the lowest unlocked track is a priority encoder over the
 latched flags. The change is about 40 gates with the four flip-flops, and it adds no clock-domain crossing.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+The metal-only revision lays ECO A and ECO B a second time, on the base's spare cells and with metal and via masks
+alone (``eco/layout/metal.tcl``, configuration ``signoff/tre_metal.toml``). Its function, registers and bench are
+those of the ECO revision. ECO B's four flip-flops are the four spare flip-flops of the ``seq`` group, on the
+ungated ``clk`` leaves beside the sequencer, so the clock tree and the scan chains stay as in the base. The frozen
+check compares every cell and its place with the base, fill included.

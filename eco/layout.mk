@@ -83,3 +83,26 @@ $(ECO_HOME)/metal/6_final.gds: $(ECO_HOME)/metal/6_1_fill.odb
 	$(ECO_ORFS) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds elapsed
 
 $(ECO_HOME)/metal/6_final.odb: $(ECO_HOME)/metal/6_final.gds ;
+
+# Masks that the metal-only revision changes, from the GDS of the base and of the revision: only metal and via
+# layers up to Metal5 may differ. The failing case compares the base before and after its timing ECO, which adds
+# cells.
+METAL_MASKS_OUT = $(CURDIR)/build/checks/metal
+METAL_LAYERS = (Metal[1-5]|Via[1-4])\..*
+.PHONY: metal-masks metal-masks-broken
+metal-masks: $(ECO_HOME)/metal/6_final.gds
+	@test -n "$(PYTHON_EXE)" || { echo "metal-masks: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
+	mkdir -p $(METAL_MASKS_OUT)
+	$(PYTHON_EXE) eco/layout/mask_layers.py $(ECO_HOME)/$(ECO_BASE_VARIANT)/6_final.gds $< \
+	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --allowed '$(METAL_LAYERS)' \
+	    > $(METAL_MASKS_OUT)/masks.txt 2>&1; status=$$?; cat $(METAL_MASKS_OUT)/masks.txt; exit $$status
+
+metal-masks-broken:
+	@test -n "$(PYTHON_EXE)" || { echo "metal-masks-broken: PYTHON_EXE is not set"; exit 1; }
+	mkdir -p $(METAL_MASKS_OUT)
+	! $(PYTHON_EXE) eco/layout/mask_layers.py $(ECO_HOME)/base/6_final.gds $(ECO_HOME)/$(ECO_BASE_VARIANT)/6_final.gds \
+	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --allowed '$(METAL_LAYERS)' \
+	    > $(METAL_MASKS_OUT)/masks_broken.txt 2>&1
+	cat $(METAL_MASKS_OUT)/masks_broken.txt
+	grep -q "^mask_layers: FAIL, layers outside .* differ: 1/0 Activ" $(METAL_MASKS_OUT)/masks_broken.txt
+	@echo "metal-masks-broken: the mask check failed on the timing ECO's new cells, as it must"

@@ -8,7 +8,7 @@ import numpy
 import odb
 
 GROUP_COLORS = [
-    (re.compile(r"^spare_"), (255, 0, 255)),
+    (re.compile(r"^spare_"), (255, 200, 0)),
     (re.compile(r"^gen_lane\\?\[(\d+)\\?\]"), None),
     (re.compile(r"^u_ring\.gen_macro"), (20, 20, 20)),
     (re.compile(r"^u_ring"), (90, 90, 90)),

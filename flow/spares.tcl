@@ -190,7 +190,6 @@ proc place_group {group mix x y clock} {
             $inst setOrient [lindex $orients $line]
             $inst setLocation [expr {round($cx * $::micron)}] [expr {round($cy * $::micron)}]
             $inst setPlacementStatus FIRM
-            if {$name ne "sg13g2_sdfrbp_1"} { $inst setDoNotTouch 1 }
             set cx [expr {$cx + [$master getWidth] / $::micron}]
         }
     }
@@ -330,8 +329,12 @@ puts [format "Spare grid: %d groups of %d cells at a pitch of %.0f um over %.2f 
 puts [format "Spare cells: %d (%d in targeted groups), budget %d (%.0f%% of %.2f times %d logic cells)" $::spares \
     $targeted $budget [expr {100 * $::tre_spare_budget}] $::tre_spare_growth [llength $::logic]]
 if {$::spares > $budget} { error "spares: $::spares cells exceed the budget of $budget" }
+# Supplies first: global_connect skips a dont_touch cell (ODB-0383). Spare flops stay free for the tree builder.
+global_connect
 set counted 0
 foreach inst [$::block getInsts] {
-    if {[tre_is_spare $inst]} { incr counted }
+    if {![tre_is_spare $inst]} continue
+    incr counted
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} { $inst setDoNotTouch 1 }
 }
 if {$counted != $::spares} { error "spares: $counted spare instances in the database, $::spares placed" }

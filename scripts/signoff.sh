@@ -125,6 +125,7 @@ if [ "$part" = all ] || [ "$part" = metal ]; then
     check metal-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
     check metal-views make --no-print-directory views views-check VIEW_VARIANT=metal VIEW_SIGNOFF=signoff/tre_metal.toml
     check metal-spares make --no-print-directory spare-report SPARE_VARIANT=metal SPARE_MODE=metal
+    check metal-masks make --no-print-directory metal-masks
     check metal-scan-flush-broken make --no-print-directory scan-flush-broken CHECKS_VARIANT=metal \
         CHECKS_WORK=$metal_checks
     check metal-idle-power-broken make --no-print-directory idle-power-broken CHECKS_VARIANT=metal \
@@ -136,6 +137,7 @@ if [ "$part" = all ] || [ "$part" = metal ]; then
     check metal-fourstate-broken bash -c '! bash scripts/fourstate.sh --source=build/eco_rtl/ab --skip-reset'
     check metal-views-broken make --no-print-directory views-check-broken VIEW_VARIANT=metal \
         VIEW_SIGNOFF=signoff/tre_metal.toml
+    check metal-masks-broken make --no-print-directory metal-masks-broken
     check metal-spares-broken make --no-print-directory spare-report-broken SPARE_VARIANT=metal SPARE_MODE=metal
 fi
 

@@ -1,10 +1,3 @@
-# METAL-ONLY CHANGE ON THE ROUTED BASE
-# ECO A and ECO B laid on metal and vias alone. eco/layout/cones.py builds the patch from the A+B netlist that was
-# synthesized with the spare logic types alone, each new register bound to a free spare scan flop of its clock. Here
-# each new cell becomes the nearest free spare cell of its type to the place the patch gives it, each cell that the
-# patch leaves dead is disconnected and tied as a new spare, a net over the fanout limit gets spare buffers, and the
-# changed nets are routed again. An antenna is mended with a spare diode. No cell is added, moved or resized, and
-# fill stays: the stage stops with a message before it would do either.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRE_ECO_START)
@@ -42,6 +35,7 @@ proc snapshot {} {
 set layout_before [snapshot]
 
 # PATCH
+# The A+B netlist holds only spare logic types; cones.py binds each new register to a free spare flop of its clock.
 set before [tre_dump_database $block $work/database.txt]
 set cone_args [list --database $work/database.txt --netlist $::env(TRE_ECO_NETLIST) \
     --liberty $::env(TRE_ECO_LIBERTY) --prefix $eco --plan $work/plan.txt --spare-registers]
@@ -324,6 +318,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 
 # NO CELL ADDED OR MOVED
+# A metal-only change keeps every cell of the base, fill included, with its master, place and orientation.
 proc check_layout {when} {
     set after [snapshot]
     if {[dict size $after] != [dict size $::layout_before]} {
@@ -378,7 +373,7 @@ proc antenna_nets {} {
     set nets {}
     set stream [open $path]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} { lappend nets $name }
+        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} { lappend nets $name }
     }
     close $stream
     set nets [lsort -unique $nets]
@@ -425,7 +420,9 @@ set setup_worst 1e9
 set hold_worst 1e9
 foreach fields $lines {
     if {[lindex $fields 0] ne "connect" || [lindex $fields 2] ne "D"} continue
-    set pin [get_pins [[[bound [lindex $fields 1]] findITerm D] getName]]
+    set inst [bound [lindex $fields 1]]
+    if {![[$inst getMaster] isSequential]} continue
+    set pin [get_pins [[$inst findITerm D] getName]]
     set setup_worst [expr {min($setup_worst, [get_property $pin slack_max])}]
     set hold_worst [expr {min($hold_worst, [get_property $pin slack_min])}]
     lappend endpoints $pin
