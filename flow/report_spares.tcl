@@ -229,9 +229,9 @@ foreach inst $logic {
     }
 }
 say [format "largest distance from a logic cell to a group: %.0f um (%s)" $worst $worst_cell]
-foreach {group pattern} {lane0 {^gen_lane\\\[0\\\]\.u_lane\.error} lane1 {^gen_lane\\\[1\\\]\.u_lane\.error}
-    lane2 {^gen_lane\\\[2\\\]\.u_lane\.error} lane3 {^gen_lane\\\[3\\\]\.u_lane\.error}
-    seq {^u_seq\.} regs {^u_regs\.}} {
+foreach {group pattern} {lane0 {^gen_lane\\\[0\\\]\.u_lane\.error\\\[} lane1 {^gen_lane\\\[1\\\]\.u_lane\.error\\\[}
+    lane2 {^gen_lane\\\[2\\\]\.u_lane\.error\\\[} lane3 {^gen_lane\\\[3\\\]\.u_lane\.error\\\[}
+    seq {^u_seq\.} regs {^u_regs\.rdata_hold}} {
     set sx 0.0; set sy 0.0; set n 0
     foreach inst $logic {
         if {![regexp $pattern [$inst getName]]} continue

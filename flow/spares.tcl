@@ -238,7 +238,7 @@ foreach inst $::logic {
 }
 if {$lanes == 0} { error "spares: no lane timing-error register found" }
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set pattern "^gen_lane\\\\\\\[$lane\\\\\\\]\\.u_lane\\.error"
+    set pattern "^gen_lane\\\\\\\[$lane\\\\\\\]\\.u_lane\\.error\\\\\\\["
     lassign [centre $pattern] x y
     # The lane's gated clock is the clock of its timing-error registers.
     set clock ""
@@ -253,7 +253,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     report_group lane$lane $cells $x $y
     lappend groups [list lane$lane $x $y]
 }
-foreach {group pattern mix} [list seq {^u_seq\.} $::tre_spare_mix_seq regs {^u_regs\.} $::tre_spare_mix_regs] {
+# ECO B's flags sit in the sequencer, and its read of them changes the register file's read data registers.
+foreach {group pattern mix} [list seq {^u_seq\.} $::tre_spare_mix_seq regs {^u_regs\.rdata_hold} $::tre_spare_mix_regs] {
     lassign [centre $pattern] x y
     set cells [place_group $group $mix $x $y $clk]
     report_group $group $cells $x $y
