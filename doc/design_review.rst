@@ -143,31 +143,36 @@ The plan for spare cells and a metal-only revision was reviewed before the spare
      - high
      - Spare instances carry the prefix ``spare_``. The timing ECO, the cone import and the full-layer ECO stage
        leave them out of their registers, sweeps and leaf tests, and the ECO stage stops if its plan removes one.
-     - RUN_DR10
+     - run 028 on run 026's base: ECO A and ECO B each report 903 spare cells before and after the patch, the
+       same instances, and the spare report passes on both revisions
    * - DR-11
      - An ECO net rerouted to a spare group breaks the antenna ratio, and the ECO stage's diode insertion and refill
        add cells, which a metal-only change cannot have.
      - high
      - Each group holds two unconnected ``sg13g2_antennanp``. The metal-only stage runs no diode insertion and no
        refill, mends an antenna with a spare diode, and stops if a cell would be added or moved.
-     - RUN_DR11
+     - run 027: 20 spare diodes mended 20 nets in two rounds, and ``antenna`` and ``frozen`` (``base_layers``)
+       pass together
    * - DR-12
      - With only the spare types allowed, the one flop type is the scan flop, which synthesis does not map, so ECO
        B's registers stay generic.
      - medium
      - Only the logic types are restricted. Registers map to ``sg13g2_dfrbp_1`` as in the base, and each new
        register is bound to a spare scan flop on the same clock and gating, its scan pins left on the chain.
-     - RUN_DR12
+     - run 027: ECO B's four flags took the four spare flops of the ``seq`` group, the scan flush shifts all
+       5,699 flops with them, and ``equiv`` passes against the A+B netlist
    * - DR-13
      - A grid of 150 to 212 um needs 860 to 1,720 spare cells besides the targeted groups, 2.3 to 4.1% of the
        placed cells.
      - medium
      - The grid pitch follows from the budget left by the targeted groups.
-     - RUN_DR13
+     - run 026: 903 spare cells, 1.86% of 48,532 placed cells, 14,007 um2; grid pitch 263 um; every logic cell
+       within 271 um of a group (``make spare-report``)
    * - DR-14
      - Spare flops placed before global placement without a clock stop the scan stitching, which traces each scan
        flop's clock to a port, and hung on leaves after the tree they push leaves near the sequencer past 6.
      - medium
      - Each spare flop is clocked when its group is placed, from its lane's gated clock in the lanes and from
        ``clk`` elsewhere, so the stitching sees its domain and the tree builder clusters it.
-     - RUN_DR14
+     - run 026: the scan flush shifts all 5,699 scan flops, 102 of them spare, and no clock leaf has more than
+       6 registers with the spare flops counted (``make port-clock``, 1,256 leaves)

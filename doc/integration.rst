@@ -323,8 +323,9 @@ What the views leave out
 ------------------------
 
 * Paths inside the block. The models hold port arcs only. The block's own timing takes the netlist and its
-  parasitics. Both revisions are signed off: the base in run 023 (worst setup slack +0.119 ns at slow, as the
-  read-back below finds) and the ECO revision in run 024 (+0.112 ns).
+  parasitics. Both revisions of release 1.0 are signed off: the base in run 023 (worst setup slack +0.119 ns at
+  slow, as the read-back below finds) and the ECO revision in run 024 (+0.112 ns). The base with spare cells of run
+  026 is signed off at +0.104 ns, and its views were built and read back.
 * On-chip variation, as above, and crosstalk. The parasitics hold coupling capacitance as sign-off extracts it, and no
   view holds a noise model.
 * Shift mode. The models are functional only, so shift timing at the chip uses ``sdc/tre_shift.sdc`` with the

@@ -130,7 +130,8 @@ say "groups: [dict size $groups] ([llength [lsearch -all -regexp [dict keys $gro
 proc tie_group {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[$inst getMaster] getName]]
+            && [tre_is_spare $inst]} {
             return [list [group_of [$inst getName]] [[$inst getMaster] getName]]
         }
     }
@@ -211,6 +212,30 @@ dict for {master names} $used {
     incr used_count [llength $names]
 }
 say "spares in use: $used_count; free scan flops: $free_flops"
+
+# Cells that a change left dead, with every output open and every input on a spare tie, serve as spares too.
+set dead {}
+foreach inst $logic {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    set outputs 0
+    set open 1
+    set tied 1
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+            if {[$iterm getNet] ne "NULL"} { set open 0 }
+        } elseif {[$iterm getNet] eq "NULL" || [tie_group [$iterm getNet]] eq ""} {
+            set tied 0
+        }
+    }
+    if {$outputs && $open && $tied} { lappend dead $inst }
+}
+set dead_types [dict create]
+foreach inst $dead { dict incr dead_types [[$inst getMaster] getName] }
+say "cells left dead and tied: [llength $dead] ([join [lmap {master count} $dead_types {format "%d %s" $count [string range $master 7 end]}] {, }])"
+if {$mode eq "base" && [llength $dead]} { fail "[llength $dead] dead logic cells in a base database" }
 
 # DISTANCES
 set worst 0.0

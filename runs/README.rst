@@ -37,6 +37,9 @@ run                    stage         WNS ns  TNS ns   hold ns  overflow  DRC  ar
 023 memory crossings   signoff       +0.119  0.0      met      0         0    788,235
 024 ECO revisions      signoff       +0.112  0.0      met      0         0    789,322
 025 release 1.0        signoff       +0.112  0.0      met      0         0    789,322
+026 spare cells        signoff       +0.104  0.0      met      0         0    807,306
+027 metal-only on 026  signoff       -10.92  -71.76   met      --        0    807,306
+028 ECO A, B on 026    signoff       +0.096  0.0      met      0         0    808,333
 =====================  ============  ======  =======  =======  ========  ===  =============
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -52,8 +55,13 @@ the checks that its layout moves. Runs 023 (the base) and 024 (the ECO revision 
 given; ECO A alone read +0.116 ns and 788,694 um2, see its record) are the first with SIGNOFF PASS, and run 025 holds the
 release runs of both, whose row is the ECO revision's.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in runs 023 and 024 for ``tre``, ``tre_eco``
-and ``tre_eco_a``; that command generates it.
+Run 026 is the base of release 1.1 with its spare cells, and the first build of its flow failed grid and ir on the
+spares' open supply pins (see its record). Run 027 is the metal-only revision on run 026's base, whose setup miss
+comes from the place of the lane groups; commit aadf2b3 moves them. Run 028 holds the full-layer revisions laid
+again on run 026's base.
+
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for ``tre`` in run 026 and for
+``tre_eco`` and ``tre_eco_a`` in run 024; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 

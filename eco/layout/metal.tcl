@@ -160,6 +160,7 @@ foreach fields $lines {
     }
 }
 set tie_cells [dict create]
+set wanted [dict create]
 foreach fields $lines {
     if {[lindex $fields 0] ne "cell"} continue
     lassign [lrange $fields 1 end] name master x y
@@ -172,15 +173,40 @@ foreach fields $lines {
         continue
     }
     if {$master ni $::tre_spare_logic_types} { stop "new cell $name is a $master, which is no spare type" }
-    set spare [take_spare $master $x $y $name]
-    dict set binding $name $spare
-    # Its inputs leave their ties; the patch connects each of them.
-    foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            touch [$iterm getNet]
-            $iterm disconnect
+    dict lappend wanted $master [list $name $x $y]
+}
+
+# Of all pairs of a new cell and a free spare of its type, the nearest pair is bound first, so that a cell taken
+# early cannot claim the spare that a later cell stands beside.
+dict for {master cells} $wanted {
+    set pairs {}
+    set spares [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+    if {[llength $spares] < [llength $cells]} {
+        stop "[llength $cells] new $master cells against [llength $spares] free spares; it would need new cells"
+    }
+    foreach cell $cells {
+        lassign $cell name x y
+        foreach spare $spares {
+            lappend pairs [list $name $spare [distance $spare $x $y]]
         }
     }
+    set taken [dict create]
+    foreach pair [lsort -real -index 2 $pairs] {
+        lassign $pair name spare d
+        if {[dict exists $binding $name] || [dict exists $taken $spare]} continue
+        dict set binding $name $spare
+        dict set taken $spare 1
+        dict lappend used $master [list [$spare getName] $name $d]
+        $spare setDoNotTouch 0
+        # Its inputs leave their ties; the patch connects each of them.
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                touch [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+    }
+    dict set free $master [lmap spare $spares { expr {[dict exists $taken $spare] ? [continue] : $spare} }]
 }
 
 proc bound {name} {

@@ -19,6 +19,56 @@ and the run records in [runs/](runs/).
 
 ## Status
 
+### Release 1.1: spare cells and a metal-only revision (open)
+
+Release 1.1 adds 903 spare cells in 50 groups to the base, so that a change after the masks are cut touches only
+metal and via masks, and lays ECO A and ECO B a second time on those spares (`signoff/tre_metal.toml`, variant
+`metal`). It is not signed off: the metal-only revision misses setup, and the release runs and the tag are not made.
+
+| Target | Requirement | 1.1 base (run 026) | Metal-only revision (run 027) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 28 passed, slack and electrical failed |
+| spare cells | at most 2% of the placed cells, near the ECO logic | 903 (1.86% of 48,532; 14,007 um2); grid pitch 263 um; every logic cell within 271 um of a group; lane groups 158 to 362 um from their timing-error registers (fault, below) | 175 spares and 20 diodes in use, 92 cells left dead and tied |
+| core clock | 120 MHz at slow | +0.104 ns | **-10.924 ns** (lane 3's `error[6]`), 23 endpoints miss |
+| hold | met at every corner | +0.064 ns | met |
+| slew, capacitance, fanout | within limits | 0 pins over | **9 pins over slew** (error registers' D, 3.164 ns against 2.507) |
+| frozen layout | metal and vias alone | -- | `base_layers`, ports, pins, pin order, outline and clock tree unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 |
+| equivalence | the final netlist equals its RTL | equiv and rtl pass | equiv and rtl pass against the A+B RTL |
+| antenna, LVS | clean | pass | pass (20 nets mended with spare diodes) |
+| idle power | at most 15% of full load | 12.9% (9.09 of 70.3 mW), spare flops clocked | 12.9% (9.10 of 70.4 mW), the A+B bench |
+| power | measured | 72.1 mW at typical | 72.3 mW |
+| clock edges, port skew | 150 ps, 0.5 ns | 125.7 ps, 0.311 ns | 125.7 ps, 0.313 ns |
+| leaf fanout | at most 6 | 0 of 1,256 leaves over, spare flops counted | 0 of 1,256 |
+| scan | every flop on a chain | 5,699 flops shift, 102 of them spare | 5,699 flops shift, ECO B's four flags on spare flops among them |
+| DRC | clean | 0 | 0 |
+
+Run 026's figures come from `make eco` and `signoff run signoff/tre.toml --record` with the flow of commit be1aa59
+on an empty build folder, and its own checks (16 of 16 with their failing cases, views built and read back) from
+`scripts/signoff.sh`'s base part run by hand. Run 027 ran the metal-only stage and its sign-off on that base at
+commit be1aa59. Against release 1.0 (run 023), the spare cells cost 0.015 ns of setup slack, 1.4 mW, 1.6 points of
+idle power and 1.2% of wire length.
+
+What is open:
+
+- **The metal-only revision misses setup by 10.9 ns and slew on 9 pins.** Run 026's lane groups were placed by a
+  pattern that took the loop filter's `error_sum` registers with the nine timing-error registers, so they stood 158
+  to 362 um from the stage that ECO A changes, and the patch bound its cells to spares up to 441 um away (mean 168
+  um). Commit aadf2b3 places the lane groups beside the timing-error registers and the register-file group beside
+  the read data registers. Its base was built with `make eco` (the lane groups now stand 46 to 133 um from
+  their timing-error registers, the spare report on its placement), but its sign-off and the metal-only revision on
+  it had not finished when this was written, so no figure of it is given.
+- The full-layer revisions on the 1.1 base: ECO A and ECO B were laid again on run 026 and keep all 903 spare cells
+  (run 028). `tre_eco` passed every layout check (+0.096 ns, frozen clock tree kept) and failed only `record`,
+  whose figures are release 1.0's (cell area 808,333 against 789,322 um2 recorded); `tre_eco_a` was not signed off
+  again, and neither was laid on the base of commit aadf2b3.
+- The hand-off views of `tre_eco` and `tre_metal`, the release runs (`--release`) on the four configurations, the
+  release note and the tag `release-1.1` are not made. No single `make signoff` has run this release from one commit.
+- The metal-only stage mends antennas with spare diodes only; a layer change is not tried.
+- One spare flop lost its fixed placement status in routing without moving (run 026), so the spare report accepts
+  fixed or placed spares.
+
+### Release 1.0: both revisions are signed off
+
 **Release 1.0: both revisions are signed off.** `make signoff` gave SIGNOFF PASS on the base (run 023) and on the
 ECO revision (run 024), and `signoff run --release` then gave SIGNOFF PASS on each against the recorded figures
 (runs/025-release-1.0.rst). All our own checks pass on both revisions. Nothing is on the pending list.
@@ -133,12 +183,15 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base` or `PART=eco` runs one part, `PART=eco-broken` the ECO revision's failing cases alone. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
+| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision; then the metal-only revision, `signoff run signoff/tre_metal.toml`, its own checks, mask comparison and views. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base`, `PART=eco` or `PART=metal` runs one part, `PART=eco-broken` the ECO revision's failing cases alone. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
 | `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
 | `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views of a routed revision (`VIEW_VARIANT`, default `eco2`; `VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml` for the ECO revision): GDS, LEF abstract, netlists, SPEF and Liberty models per corner, SDC per mode, pin order; their read-back and the model-against-flat check (doc/integration.rst) |
 | `make eco-rtl`, `make eco-bench` | the ECO A and A+B copies of the RTL, model and cases (eco/a, eco/b) and the bench on the base and both copies |
+| `make spare-report`, `make spare-report-broken` | count, area and share of the spare cells, each group against its mix, their supplies and ties, and the largest distance from a logic cell to a group (`SPARE_VARIANT`, `SPARE_MODE=metal` after a metal-only change), and its failing case |
+| `make eco-metal`, `make eco-metal-synth` | the metal-only revision: the A+B RTL synthesized with the spare logic types alone, and ECO A and B bound to the spare cells of `eco2`'s final database (variant `metal`) |
+| `make metal-masks`, `make metal-masks-broken` | the GDS layers that differ between the base and the metal-only revision, which fails on any layer but Metal1 to Metal5 and Via1 to Via4, and its failing case |
 | `make eco-a`, `make eco-ab` | the functional ECOs on the routed base: synthesis of the patched RTL and the cone import into `eco2`'s final database (variants `eco_a`, `eco_ab`) |
 
 `build/` holds every output. Point it at a cache folder before the first build, for example
