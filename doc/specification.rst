@@ -508,14 +508,14 @@ changes grew from 202 cells to 1,132. With all 22 types it is 169 cells, 4 of th
      - Place
      - Logic cells
    * - ``lane0`` to ``lane3``
-     - beside the centre of the lane's timing-error registers
+     - beside the centre of the lane's nine timing-error registers (``error``)
      - 39 a lane: 5 inv, 4 nand2, 3 nor2, 3 and3, 3 or2, 2 nor3, 2 nor4, and one each of nand2b, nand3, a21oi,
        a21o, a22oi, o21ai, nor2b, and2, and4, xnor2, mux2 and buf_2
    * - ``seq``
      - beside the sequencer's registers, with two more flip-flops for ECO B's four
      - 25: 8 nand2, 3 o21ai, 2 nor4, 2 nor2, 2 a21oi, 2 inv, and one each of a21o, nor2b, nand3, nor3, xnor2, buf_2
    * - ``regs``
-     - beside the register file's registers
+     - beside the register file's read data registers
      - 59: 10 a22oi, 9 nand2, 8 inv, 4 nor2, 4 a221oi, 3 nor3, 3 and3, 3 or2, 3 nand4, 2 nor2b, and one each of
        and2, and4, a21oi, a21o, nor4, nand2b, o21ai, nand3, mux2, buf_2
    * - ``g00`` and on

@@ -40,6 +40,7 @@ run                    stage         WNS ns  TNS ns   hold ns  overflow  DRC  ar
 026 spare cells        signoff       +0.104  0.0      met      0         0    807,306
 027 metal-only on 026  signoff       -10.92  -71.76   met      --        0    807,306
 028 ECO A, B on 026    signoff       +0.096  0.0      met      0         0    808,333
+029 groups at the ECOs  signoff       +0.273  0.0      met      0         0    804,500
 =====================  ============  ======  =======  =======  ========  ===  =============
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -58,9 +59,9 @@ release runs of both, whose row is the ECO revision's.
 Run 026 is the base of release 1.1 with its spare cells, and the first build of its flow failed grid and ir on the
 spares' open supply pins (see its record). Run 027 is the metal-only revision on run 026's base, whose setup miss
 comes from the place of the lane groups; commit aadf2b3 moves them. Run 028 holds the full-layer revisions laid
-again on run 026's base.
+again on run 026's base. Run 029 is the base of commit aadf2b3's flow, with the groups beside the ECO logic.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for ``tre`` in run 026 and for
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for ``tre`` in run 029 and for
 ``tre_eco`` and ``tre_eco_a`` in run 024; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::

@@ -6,19 +6,19 @@ tre,bench_lane_samples_per_kcycle,1000
 tre,bench_load_end_ns,824824
 tre,bench_load_start_ns,499748
 tre,bench_loop_latency_cycles,7
-tre,cell_area_um2,807306
+tre,cell_area_um2,804500
 tre,core_area_um2,4.51455e+06
 tre,die_area_um2,4.64674e+06
-tre,excepted_endpoints,11708
+tre,excepted_endpoints,11734
 tre,exceptions,12
-tre,hold_slack_ns,0.063849
+tre,hold_slack_ns,0.026009
 tre,max_delays_ns,98.333
 tre,period_ns,8.333
-tre,power_mw,72.1096
-tre,setup_slack_ns,0.104105
+tre,power_mw,71.812
+tre,setup_slack_ns,0.27338
 tre,synth_cells,45335
-tre,timed_endpoints,35782
-tre,wire_length_um,4.67769e+06
+tre,timed_endpoints,35791
+tre,wire_length_um,4.70525e+06
 tre_eco,bench_catchup_cycles,39311
 tre_eco,bench_idle_end_ns,103250
 tre_eco,bench_idle_start_ns,77814.6

@@ -21,7 +21,7 @@ and the run records in [runs/](runs/).
 
 ### Release 1.1: spare cells and a metal-only revision (open)
 
-Release 1.1 adds 903 spare cells in 50 groups to the base, so that a change after the masks are cut touches only
+Release 1.1 adds about 900 spare cells in about 50 groups to the base (903 in 50 in run 026, 890 in 49 in run 029), so that a change after the masks are cut touches only
 metal and via masks, and lays ECO A and ECO B a second time on those spares (`signoff/tre_metal.toml`, variant
 `metal`). It is not signed off: the metal-only revision misses setup, and the release runs and the tag are not made.
 
@@ -42,7 +42,8 @@ metal and via masks, and lays ECO A and ECO B a second time on those spares (`si
 | scan | every flop on a chain | 5,699 flops shift, 102 of them spare | 5,699 flops shift, ECO B's four flags on spare flops among them |
 | DRC | clean | 0 | 0 |
 
-Run 026's figures come from `make eco` and `signoff run signoff/tre.toml --record` with the flow of commit be1aa59
+The table is release 1.1's first base (run 026) and the metal-only revision on it (run 027); run 029 is above. Run
+026's figures come from `make eco` and `signoff run signoff/tre.toml --record` with the flow of commit be1aa59
 on an empty build folder, and its own checks (16 of 16 with their failing cases, views built and read back) from
 `scripts/signoff.sh`'s base part run by hand. Run 027 ran the metal-only stage and its sign-off on that base at
 commit be1aa59. Against release 1.0 (run 023), the spare cells cost 0.015 ns of setup slack, 1.4 mW, 1.6 points of
@@ -54,9 +55,13 @@ What is open:
   pattern that took the loop filter's `error_sum` registers with the nine timing-error registers, so they stood 158
   to 362 um from the stage that ECO A changes, and the patch bound its cells to spares up to 441 um away (mean 168
   um). Commit aadf2b3 places the lane groups beside the timing-error registers and the register-file group beside
-  the read data registers. Its base was built with `make eco` (the lane groups now stand 46 to 133 um from
-  their timing-error registers, the spare report on its placement), but its sign-off and the metal-only revision on
-  it had not finished when this was written, so no figure of it is given.
+  the read data registers. Its base (run 029, the base that main's flow builds) gives SIGNOFF PASS on `tre`
+  (+0.273 ns setup, +0.026 ns hold, 71.8 mW, DRC 0), with the lane groups 46 to 133 um from their registers; its
+  own checks and views were not run. The metal-only revision on it passes frozen (`base_layers`) but fails
+  antenna on one net (ratio 271.9 against 200 after three rounds of spare diodes), and the stage's placement
+  estimate reads -2.790 ns of setup on the changed registers; its sign-off had not finished at the time of writing.
+  Closing it needs more spares of the patch's types beside the lanes and the register file, or spare buffers on the
+  long nets, and an antenna repair by layer change.
 - The full-layer revisions on the 1.1 base: ECO A and ECO B were laid again on run 026 and keep all 903 spare cells
   (run 028). `tre_eco` passed every layout check (+0.096 ns, frozen clock tree kept) and failed only `record`,
   whose figures are release 1.0's (cell area 808,333 against 789,322 um2 recorded); `tre_eco_a` was not signed off
@@ -64,6 +69,8 @@ What is open:
 - The hand-off views of `tre_eco` and `tre_metal`, the release runs (`--release`) on the four configurations, the
   release note and the tag `release-1.1` are not made. No single `make signoff` has run this release from one commit.
 - The metal-only stage mends antennas with spare diodes only; a layer change is not tried.
+- `signoff/pending` lists the metal-only revision's slack, electrical and antenna misses and `tre_eco`'s record
+  check, each with its figure.
 - One spare flop lost its fixed placement status in routing without moving (run 026), so the spare report accepts
   fixed or placed spares.
 
