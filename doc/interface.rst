@@ -29,8 +29,8 @@ Ports
      - in
      - 1
      - north
-     - async
-     -
+     - async, shift clock in shift mode
+     - in 10 ns in shift mode
      - core reset, active low
    * - ``reg_clk``
      - in
@@ -43,8 +43,8 @@ Ports
      - in
      - 1
      - north
-     - async
-     -
+     - async, shift clock in shift mode
+     - in 10 ns in shift mode
      - register port reset, active low
    * - ``smp_valid``
      - in
@@ -115,7 +115,7 @@ Ports
      - east
      - clk
      - out 3.75 ns
-     - bit ``k``: lane ``k`` presents a replay symbol
+     - bit ``k``: byte ``k`` holds a replay symbol of track ``k``
    * - ``rpl_data``
      - out
      - 64
@@ -195,14 +195,18 @@ Sample bus
 
 A sample word is accepted at every rising edge of ``clk`` at which ``smp_valid`` is high. The front end delivers 48
 MS/s, which is 0.4 words a cycle. Two words must not be accepted at consecutive edges, because the capture path holds
-at most one word while a ring row is read. Samples are numbered from 0 after each core reset. A sample accepted at
-edge ``e`` is committed to the ring by edge ``e + 4``.
+at most one word while a ring row is read. Within that rule, words may come in any pattern, as long as the average
+stays at 0.4 words a cycle. A forward pass ends only once the sweep has caught up with the writer. A sample accepted
+at edge ``e`` is committed to the ring by edge ``e + 4``.
+
+While ``rst_n`` is low, and at the first two rising edges of ``clk`` after it rises (three when the rise falls close
+to an edge), sample words are not accepted. Sample 0 is the first word accepted after that.
 
 Replay and handoff
 ------------------
 
-During the forward pass, lane ``k`` presents one interpolated symbol of track ``k`` with ``rpl_valid[k]`` high.
-Symbols appear in sample order. A lane presents nothing until the sweep reaches its own checkpoint, and a lane that
+During the forward pass, each cycle with ``rpl_valid[k]`` high presents one interpolated symbol of track ``k``.
+Symbols appear in sample order. A track presents nothing until the sweep reaches its own checkpoint, and a track that
 never locked presents nothing during the whole turnaround.
 
 The handoff is one cycle with ``hnd_valid`` high on all eight bits. ``hnd_locked[k]`` is high when track ``k`` was
@@ -233,13 +237,13 @@ The port is a four-phase request and acknowledge handshake on ``reg_clk``.
    of reset. It holds address, write select and data in its own registers and raises its request level to the core.
 3. The core performs the access exactly once, on the first ``clk`` cycle in which the synchronized request is high, and
    raises its done level. Read data is held in a core register until the next access.
-4. When the done level arrives through the synchronizer, the port loads ``reg_rdata`` from the held read data and
-   withdraws its request level. ``reg_ack`` rises one ``reg_clk`` cycle later.
+4. When the done level arrives through the synchronizer, the port loads ``reg_rdata`` from the held read data if the
+   access was a read, and withdraws its request level. ``reg_ack`` rises one ``reg_clk`` cycle later.
 5. The host lowers ``reg_req``. The core lowers its done level after the request level falls. ``reg_ack`` falls once
    ``reg_req`` and the synchronized done level are both low.
 
 An access takes about eight ``reg_clk`` cycles at the nominal clocks. ``reg_rdata`` holds its value until the next
-read completes. After a write, ``reg_rdata`` keeps the last read data.
+read completes. A write leaves ``reg_rdata`` unchanged, also after a port reset has cleared it.
 
 Resets
 ------
@@ -263,7 +267,9 @@ through a synchronizer of its own clock on both assertion and release.
    * - ``reg_rst_n`` alone
      - The port returns to idle with ``reg_ack`` low. ``reg_rdata`` is cleared. The core clears its request
        synchronizer and done level through its synchronous clear. A core access is never torn. An access cut by a
-       port reset is either performed whole or dropped, and is never acknowledged. Core registers keep their values.
+       port reset is either performed whole or dropped, and is never acknowledged. The host lowers ``reg_req`` while
+       ``reg_rst_n`` is low. A request that is high after the release is a new access. Core registers keep their
+       values.
    * - both
      - As both rows above.
 
@@ -271,8 +277,9 @@ Each reset pulse must last at least two ``reg_clk`` cycles (100 ns), so that the
 address, write-select and write-data holds and the core's read-data hold are not reset. They are loaded before they
 are used, and a reset of the other domain never changes them in the middle of an access.
 
-No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, sample words are not
-accepted and the sequencer does not start. While ``reg_rst_n`` is low, requests are not taken.
+No port accepts a transfer while the logic behind it is in reset. The sample bus section gives the edges at which
+sample words are refused around a core reset. While ``rst_n`` is low the sequencer does not start, and while
+``reg_rst_n`` is low requests are not taken.
 
 When requests meet
 ------------------
@@ -284,8 +291,8 @@ When requests meet
   cycle. A word waiting in the holding register is not committed.
 * A checkpoint save and a checkpoint restore never overlap, because saves happen only in BACKWARD and restores only in
   SEEK.
-* ``srv_speed_ok`` rising while a turnaround runs: it is ignored. The sequencer is rearmed only while
-  ``srv_speed_ok`` is low.
+* ``srv_speed_ok`` rising while a turnaround runs: the rise does not change the turnaround. A turnaround in which
+  ``srv_speed_ok`` was low is followed by another as soon as ``srv_speed_ok`` is high after the handoff.
 * A backward pass that ends with a track unlocked and a read of ``ECO_FLAG`` in the same cycle (ECO revision only):
   the set wins. The read returns the register as it was before that cycle, and the register then holds the new
   pass.
@@ -346,7 +353,8 @@ addresses are ignored, and unused addresses read zero.
      - RO
      - 2:0 ``STATE``, 4 ``ARMED``, 31:16 ``TURNAROUNDS``
      - 0, 1, 0
-     - sequencer state (0 IDLE, 1 BACKWARD, 2 SEEK, 3 FORWARD, 4 HANDOFF), armed flag, completed turnarounds
+     - sequencer state (0 IDLE, 1 BACKWARD, 2 SEEK, 3 FORWARD, 4 HANDOFF), armed flag, completed turnarounds,
+       modulo 65,536
    * - 0x07
      - ``LAST_RESULT``
      - RO
@@ -364,8 +372,8 @@ addresses are ignored, and unused addresses read zero.
      - RO
      - 15:0 ``N``, 31:16 ``S``
      - 0
-     - newest sample at the last start and last window base of the last forward pass, both modulo 65,536. ``S``
-       keeps its value when no track locked
+     - newest sample at the last start and last window base of the last forward pass, both modulo 65,536. ``N`` is
+       loaded at the start, ``S`` at the handoff. ``S`` keeps its value when no track locked
    * - 0x0A
      - ``ECO_FLAG``
      - RO

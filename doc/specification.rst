@@ -84,11 +84,11 @@ Sequencer
 
 The sequencer has five states: IDLE, BACKWARD, SEEK, FORWARD and HANDOFF.
 
-**IDLE.** Only capture runs. The sequencer is armed after reset and rearmed in every cycle in which ``srv_speed_ok``
-is low. It starts a turnaround when it is armed, ``CTRL.ENABLE`` is set, ``srv_speed_ok`` is high and the fill count
-is at least ``START_FILL``. On the start it disarms and takes:
+**IDLE.** Only capture runs. The sequencer is armed after reset and rearmed in every cycle, in any state, in which
+``srv_speed_ok`` is low. It starts a turnaround when it is armed, ``CTRL.ENABLE`` is set, ``srv_speed_ok`` is high
+and the fill count is at least ``START_FILL``. On the start it disarms and takes:
 
-* ``N``, the newest committed sample,
+* ``N``, the newest committed sample (0xFFFF when none is committed),
 * ``FILL``, the fill count,
 * ``T0``, the seed period, which is ``srv_speed`` raised to 0x8000 if it is lower,
 * ``DEPTH``, ``KP``, ``KI`` and ``LOCK_THRESHOLD`` from the registers.
@@ -284,8 +284,13 @@ Clocks, resets and modes
      - 50 ns, asynchronous
      - ``tre_regport``
 
-* Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 25 MHz shift clock, ``scan_mode = 1``
-  and ``scan_en = 1``.
+* Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 25 MHz shift clock and ``scan_mode = 1``.
+  ``scan_en`` is left free, so shift and capture are both timed at 40 ns, and ``scan_en`` is timed to the scan-enable
+  and test-enable pins with the test ports' 10 ns budget and a hold check.
+* In ``func`` each reset port is bounded to one period of its clock with ``set_max_delay -ignore_clock_latency`` and
+  ``set_false_path -hold``, because it is released through a synchronizer. In ``shift`` the synchronizers are
+  bypassed, and recovery and removal from both reset ports are timed against the propagated clocks with the test
+  ports' budget.
 * Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5% OCV on cells and nets. Setup is timed at slow (1.08
   V, 125 C), hold at slow and fast.
 * The crossings between the domains are the register port's request, done and read-data paths and the two
