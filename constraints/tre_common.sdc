@@ -25,8 +25,9 @@ if {$::tre_mode eq "func"} {
 } elseif {$::tre_mode eq "shift"} {
     # Shift mode bypasses the reset synchronizers.
     set_case_analysis 1 [get_ports scan_mode]
-    # Shift mode selects the scan input of every flop and holds every clock gate open.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode leaves scan_en free, so that its paths to the scan-enable pins of the flops and the test enables of
+    # the clock gates are timed with the port budget and a hold check, and both inputs of each flop's scan mux are
+    # timed at the shift clock.
 }
 
 # DRIVERS AND LOADS
@@ -112,27 +113,30 @@ if {$::tre_mode eq "shift"} {
 }
 
 # RESETS
-# Each reset is asserted asynchronously and released through synchronizers, so its port is bounded to one period
-# of its own clock and has no hold or removal requirement. With scan_mode left free the pin reset reaches every
-# register through the synchronizer bypass, which only shift mode uses, so the flow takes the shift bound.
+# In func each reset is asserted asynchronously and released through its domain's synchronizer, so its port is
+# bounded to one period of its own clock and has no removal requirement. In shift mode scan_mode bypasses the
+# synchronizers and each reset pin drives the reset pins of its registers directly, so recovery and removal are timed
+# against the propagated clocks with the port budgets above. The flow leaves scan_mode free, so that the reset reaches
+# every register through the bypass: it bounds recovery to the shift cycle of 40 ns and repairs removal as shift mode
+# times it.
 if {$::tre_mode eq "func"} {
-    set core_reset_bound $core_period
-    set port_reset_bound $port_period
-} else {
-    set core_reset_bound 40.0
-    set port_reset_bound 40.0
+    set_max_delay $core_period -ignore_clock_latency -from $core_reset
+    set_false_path -hold -from $core_reset
+    set_max_delay $port_period -ignore_clock_latency -from $port_reset
+    set_false_path -hold -from $port_reset
+} elseif {$::tre_mode eq "flow"} {
+    set_max_delay 40.0 -ignore_clock_latency -from $core_reset
+    set_max_delay 40.0 -ignore_clock_latency -from $port_reset
 }
-set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset
-set_false_path -hold -from $core_reset
-set_max_delay $port_reset_bound -ignore_clock_latency -from $port_reset
-set_false_path -hold -from $port_reset
 
 # TEST CONTROLS IN THE FLOW
-# The flow leaves scan_en and scan_mode free, so that repair also sees the shift paths. Both only change between
-# shift cycles of 40 ns and feed both domains, so the flow bounds their paths to that cycle and does not hold-fix them.
+# The flow leaves scan_en and scan_mode free, so that repair also sees the shift paths. Both change only between
+# shift cycles of 40 ns and feed both domains, so the flow bounds their paths to that cycle. scan_en keeps its hold
+# check, which shift mode times. scan_mode is set before a test and held through it, and no sign-off mode leaves it
+# free, so the flow does not hold-fix it.
 if {$::tre_mode eq "flow"} {
     set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+    set_false_path -hold -from [get_ports scan_mode]
 }
 
 # CROSSINGS BETWEEN CLK AND REG_CLK

@@ -144,12 +144,14 @@ Clocks and resets
    * - scan shift
      - ``clk`` and ``reg_clk``
      - 40 ns (25 MHz)
-     - shift mode only, ``scan_mode = 1``, ``scan_en = 1``
+     - shift mode only, ``scan_mode = 1``
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through a synchronizer of their own
-clock inside the block. Each pulse must last at least 100 ns. The block bounds each reset input to one period of its
-clock with ``set_max_delay -ignore_clock_latency`` and has no hold or removal requirement on it. The two engines
-share no state, so they may take separate resets and separate register ports.
+clock inside the block. Each pulse must last at least 100 ns. In functional mode the block bounds each reset input
+to one period of its clock with ``set_max_delay -ignore_clock_latency`` and has no removal requirement on it. In
+shift mode ``scan_mode`` bypasses the synchronizers, so each reset input takes the 10 ns budget of the test ports,
+with recovery and removal timed against the block's clock tree. The two engines share no state, so they may take
+separate resets and separate register ports.
 
 The block's clock trees start at the ``clk`` and ``reg_clk`` pins. The memories are clocked from an early branch
 ahead of the registers, so the core tree spans a wide range of insertion delays. The models carry the range as clock tree paths on the clock

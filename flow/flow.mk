@@ -101,6 +101,17 @@ stage-report:
 	    RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl TRE_STAGE_DB=6_final.odb TRE_STAGE_SPEF=$(STAGE_SPEF) \
 	    RUN_LOG_NAME_STEM=6_stage
 
+# Shift-mode timing of scan_en and the two reset pins, one corner a session, on the parasitics of a sign-off run.
+TEST_INPUT_VARIANT ?= eco2
+TEST_INPUT_SIGNOFF ?= $(CURDIR)/build/signoff/tre
+.PHONY: test-input-report
+test-input-report:
+	$(foreach scene,slow fast,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/hooks.mk \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(TEST_INPUT_VARIANT) \
+	    NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/report_test_inputs.tcl TRE_STAGE_DB=6_final.odb \
+	    TRE_SCENE=$(scene) TRE_STAGE_SPEF=$(TEST_INPUT_SIGNOFF)/parasitics/$(if $(filter slow,$(scene)),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	    RUN_LOG_NAME_STEM=6_test_inputs_$(scene) &&) true
+
 # CI
 # Synthesis through placement in its own variant, then the constraint, macro and supply checks and the floorplan
 # check on the placed database. Global placement skips its routability passes here, which halves its time.

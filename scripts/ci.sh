@@ -25,6 +25,7 @@ check lint make --no-print-directory lint
 check function signoff run signoff/tre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 check fourstate make --no-print-directory fourstate
 check fourstate-broken make --no-print-directory fourstate-broken
+check fourstate-lanes8 bash scripts/fourstate.sh --lanes=8
 check floorplan-check-broken make --no-print-directory check-floorplan-bad
 check place make --no-print-directory ci-place
 check early signoff run signoff/tre.toml --early build/flow/results/ihp-sg13g2/tre/ci/3_place.odb --out build/signoff/ci-early

@@ -10,7 +10,13 @@ cd "$root"
 out=build/fourstate
 source=.
 defines=()
-lanes=8
+# The default is the lane count of the laid-out build (flow/config.mk), so that the check covers the logic that
+# exists only at that count; --lanes=N runs another.
+lanes=$(sed -n 's/^LANES ?= *\([0-9][0-9]*\) *$/\1/p' flow/config.mk)
+if [ -z "$lanes" ]; then
+  echo "fourstate: no 'LANES ?= N' line in flow/config.mk" >&2
+  exit 1
+fi
 for option in "$@"; do
   case "$option" in
     --source=*)

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module tre_fourstate_tb #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 );
 
   localparam realtime CLK_HALF = 4.1665;
