@@ -9,6 +9,7 @@
 #   RELEASE=1 bash scripts/signoff.sh  each sign-off run applies the release bars, against the recorded figures
 #   PART=base, PART=eco or PART=metal  one revision only; eco and metal need the base's routed database in build/
 #   PART=eco-broken                    the ECO revision's failing cases alone, on its results in build/
+#   CHECKS_ONLY=1                      a part's own checks on its results in build/, without layout and sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,9 +18,15 @@ passed=0
 failed=0
 failures=()
 
+# CHECKS_ONLY leaves out the steps that lay out and sign off.
+layout_steps=" flow signoff eco-layout eco-signoff eco-a-signoff metal-layout metal-signoff "
 check() {
     local name=$1
     shift
+    if [ "${CHECKS_ONLY:-0}" = 1 ] && [[ $layout_steps == *" $name "* ]]; then
+        echo "=== $name: left out (CHECKS_ONLY)"
+        return
+    fi
     echo "=== $name: $*"
     if "$@"; then
         passed=$((passed + 1))
@@ -52,6 +59,7 @@ if [ "$part" = all ] || [ "$part" = base ]; then
     check flow make --no-print-directory eco NUM_CORES="$NUM_CORES"
     check signoff signoff run signoff/tre.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre
     check stage-report make --no-print-directory stage-report
+    check test-inputs make --no-print-directory test-input-report
     check floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco2 FLOORPLAN_STAGE=6_final.odb
     check scan-flush make --no-print-directory scan-flush
     check scan-flush-broken make --no-print-directory scan-flush-broken
@@ -92,6 +100,8 @@ if [ "$part" = all ] || [ "$part" = eco ]; then
     check eco-layout make --no-print-directory eco-ab ECO_THREADS="$NUM_CORES"
     check eco-signoff signoff run signoff/tre_eco.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco
     check eco-a-signoff signoff run signoff/tre_eco_a.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_eco_a
+    check eco-test-inputs make --no-print-directory test-input-report TEST_INPUT_VARIANT=eco_ab \
+        TEST_INPUT_SIGNOFF=$PWD/build/signoff/tre_eco
     check eco-floorplan make --no-print-directory check-floorplan FLOW_VARIANT=eco_ab FLOORPLAN_STAGE=6_final.odb
     check eco-scan-flush make --no-print-directory scan-flush CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks
     check eco-idle-power make --no-print-directory idle-power CHECKS_VARIANT=eco_ab CHECKS_WORK=$eco_checks \
@@ -114,6 +124,8 @@ metal_checks=build/checks/metal
 if [ "$part" = all ] || [ "$part" = metal ]; then
     check metal-layout make --no-print-directory eco-metal ECO_THREADS="$NUM_CORES"
     check metal-signoff signoff run signoff/tre_metal.toml -j "$NUM_CORES" "${record[@]}" --out build/signoff/tre_metal
+    check metal-test-inputs make --no-print-directory test-input-report TEST_INPUT_VARIANT=metal \
+        TEST_INPUT_SIGNOFF=$PWD/build/signoff/tre_metal
     check metal-floorplan make --no-print-directory check-floorplan FLOW_VARIANT=metal FLOORPLAN_STAGE=6_final.odb
     check metal-scan-flush make --no-print-directory scan-flush CHECKS_VARIANT=metal CHECKS_WORK=$metal_checks
     check metal-idle-power make --no-print-directory idle-power CHECKS_VARIANT=metal CHECKS_WORK=$metal_checks \
