@@ -127,6 +127,13 @@ if {$::tre_mode eq "func"} {
 } elseif {$::tre_mode eq "flow"} {
     set_max_delay 40.0 -ignore_clock_latency -from $core_reset
     set_max_delay 40.0 -ignore_clock_latency -from $port_reset
+} else {
+    # Each reset port reaches the other domain only at that domain's synchronizer of it, so in shift mode that
+    # crossing is bounded to the shift cycle and has no hold requirement.
+    set_max_delay 40.0 -ignore_clock_latency -from $core_reset -to [get_clocks reg_clk]
+    set_false_path -hold -from $core_reset -to [get_clocks reg_clk]
+    set_max_delay 40.0 -ignore_clock_latency -from $port_reset -to [get_clocks clk]
+    set_false_path -hold -from $port_reset -to [get_clocks clk]
 }
 
 # TEST CONTROLS IN THE FLOW
@@ -141,8 +148,19 @@ if {$::tre_mode eq "flow"} {
 
 # CROSSINGS BETWEEN CLK AND REG_CLK
 # Request and done levels cross through two-flop synchronizers, and the request word and read data are held stable
-# while their level is in flight, so each crossing is bounded to one core period and has no hold requirement.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# while their level is in flight, so each crossing is bounded to one core period and has no hold requirement. In
+# shift mode the tester drives both clock ports with its shift clock and scan_en reaches the scan flops of both
+# domains, so there the bounds start at each domain's registers and at its data and scan inputs, and scan_en is timed
+# into both domains. The reset ports have their own bounds above.
+if {$::tre_mode eq "shift"} {
+    set core_launch [concat [all_registers -clock clk] $sample_inputs $servo_inputs \
+        [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+    set port_launch [concat [all_registers -clock reg_clk] $port_inputs $port_test_inputs]
+} else {
+    set core_launch [get_clocks clk]
+    set port_launch [get_clocks reg_clk]
+}
+set_max_delay 8.333 -ignore_clock_latency -from $core_launch -to [get_clocks reg_clk]
+set_false_path -hold -from $core_launch -to [get_clocks reg_clk]
+set_max_delay 8.333 -ignore_clock_latency -from $port_launch -to [get_clocks clk]
+set_false_path -hold -from $port_launch -to [get_clocks clk]

@@ -290,12 +290,14 @@ Clocks, resets and modes
 * In ``func`` each reset port is bounded to one period of its clock with ``set_max_delay -ignore_clock_latency`` and
   ``set_false_path -hold``, because it is released through a synchronizer. In ``shift`` the synchronizers are
   bypassed, and recovery and removal from both reset ports are timed against the propagated clocks with the test
-  ports' budget.
+  ports' budget. Each reset port still reaches the other domain only at that domain's synchronizer of it, which is
+  bounded to the 40 ns shift cycle.
 * Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5% OCV on cells and nets. Setup is timed at slow (1.08
   V, 125 C), hold at slow and fast.
 * The crossings between the domains are the register port's request, done and read-data paths and the two
   cross-domain resets. Each has ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path
-  -hold``.
+  -hold``. In ``shift`` these bounds start at the registers and the data and scan inputs of each domain, so that
+  ``scan_en``, which reaches the scan flops of both domains, is timed into both.
 
 Floorplan
 ---------

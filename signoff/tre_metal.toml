@@ -68,6 +68,12 @@ from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets, released through each domain's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "shift mode bypasses the reset synchronizers; recovery and removal are timed against the shift clocks"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.req_level", "u_regs.done_level", "u_core_rstsync.held", "u_port_rstsync.held"]
 reason = "request and done levels of the register port handshake, and each domain's reset seen by the other"
