@@ -176,37 +176,172 @@ foreach fields $lines {
     dict lappend wanted $master [list $name $x $y]
 }
 
-# Of all pairs of a new cell and a free spare of its type, the nearest pair is bound first, so that a cell taken
-# early cannot claim the spare that a later cell stands beside.
-dict for {master cells} $wanted {
-    set pairs {}
-    set spares [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
-    if {[llength $spares] < [llength $cells]} {
-        stop "[llength $cells] new $master cells against [llength $spares] free spares; it would need new cells"
-    }
-    foreach cell $cells {
-        lassign $cell name x y
-        foreach spare $spares {
-            lappend pairs [list $name $spare [distance $spare $x $y]]
+# Cells that the patch removes stand where the old logic stood, beside the loads of the new logic, so each serves a
+# new cell of its function at any drive strength, as a spare does.
+proc function_of {master} {
+    return [regsub {_[0-9]+$} $master ""]
+}
+set freed [dict create]
+set reused [dict create]
+foreach fields $lines {
+    if {[lindex $fields 0] ne "remove"} continue
+    set inst [find_inst [lindex $fields 1]]
+    if {[tre_is_spare $inst]} { stop "the patch removes spare cell [$inst getName]" }
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [[$inst getMaster] isSequential] || [string match sg13g2_antenna* $master]} continue
+    dict lappend freed [function_of $master] $inst
+}
+
+# Of all pairs of a new cell and a free spare or freed cell of its function, the nearest pair is bound first, so that
+# a cell taken early cannot claim the one that a later cell stands beside.
+proc candidates_of {master} {
+    set spares [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}]
+    set function [function_of $master]
+    return [concat $spares [expr {[dict exists $::freed $function] ? [dict get $::freed $function] : {}}]]
+}
+proc bind_nearest {targets} {
+    set result [dict create]
+    dict for {master cells} $::wanted {
+        set candidates [candidates_of $master]
+        if {[llength $candidates] < [llength $cells]} {
+            stop "[llength $cells] new $master cells against [llength $candidates] free spares and freed cells; it\
+                would need new cells"
         }
-    }
-    set taken [dict create]
-    foreach pair [lsort -real -index 2 $pairs] {
-        lassign $pair name spare d
-        if {[dict exists $binding $name] || [dict exists $taken $spare]} continue
-        dict set binding $name $spare
-        dict set taken $spare 1
-        dict lappend used $master [list [$spare getName] $name $d]
-        $spare setDoNotTouch 0
-        # Its inputs leave their ties; the patch connects each of them.
-        foreach iterm [$spare getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                touch [$iterm getNet]
-                $iterm disconnect
+        set pairs {}
+        foreach cell $cells {
+            lassign [dict get $targets [lindex $cell 0]] x y
+            foreach candidate $candidates {
+                lappend pairs [list [lindex $cell 0] $candidate [distance $candidate $x $y]]
             }
         }
+        set taken [dict create]
+        foreach pair [lsort -real -index 2 $pairs] {
+            lassign $pair name candidate d
+            if {[dict exists $result $name] || [dict exists $taken $candidate]} continue
+            dict set result $name $candidate
+            dict set taken $candidate 1
+        }
     }
-    dict set free $master [lmap spare $spares { expr {[dict exists $taken $spare] ? [continue] : $spare} }]
+    return $result
+}
+
+# The patch places each new cell among its neighbours before any is bound, so a cell's neighbours may then be bound
+# far from where it was placed. Each round moves every new cell to the centre of its nets as bound, and binds again;
+# the binding with the least half-perimeter wire length of the patch's nets is kept.
+set constant_nets [dict create]
+foreach fields $lines {
+    if {[lindex $fields 0] eq "connect" && [dict exists $tie_cells [lindex $fields 1]]} {
+        dict set constant_nets [lindex $fields 3] 1
+    }
+}
+set net_members [dict create]
+foreach fields $lines {
+    if {[lindex $fields 0] eq "connect" && ![dict exists $constant_nets [lindex $fields 3]]} {
+        dict lappend net_members [lindex $fields 3] [lindex $fields 1]
+    }
+}
+set removed [dict create]
+foreach fields $lines {
+    if {[lindex $fields 0] eq "remove"} { dict set removed [lindex $fields 1] 1 }
+}
+set base_points [dict create]
+dict for {net_name members} $net_members {
+    set name [expr {[dict exists $alias $net_name] ? [dict get $alias $net_name] : $net_name}]
+    set net [$block findNet $name]
+    set points {}
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $removed [$inst getName]] || [lsearch -exact $members [$inst getName]] >= 0} continue
+            lappend points [centre_of $inst]
+        }
+    }
+    dict set base_points $net_name $points
+}
+proc position_in {bind targets name} {
+    if {[dict exists $bind $name]} { return [centre_of [dict get $bind $name]] }
+    if {[dict exists $targets $name]} { return [dict get $targets $name] }
+    if {[dict exists $::binding $name]} { return [centre_of [dict get $::binding $name]] }
+    return [centre_of [find_inst $name]]
+}
+proc net_points {bind targets net_name skip} {
+    set points [dict get $::base_points $net_name]
+    foreach member [lsort -unique [dict get $::net_members $net_name]] {
+        if {$member ne $skip} { lappend points [position_in $bind $targets $member] }
+    }
+    return $points
+}
+proc wire_length {bind targets} {
+    set total 0.0
+    dict for {net_name members} $::net_members {
+        set points [net_points $bind $targets $net_name ""]
+        if {[llength $points] < 2} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $total
+}
+set cell_nets [dict create]
+dict for {net_name members} $net_members {
+    foreach member [lsort -unique $members] { dict lappend cell_nets $member $net_name }
+}
+set targets [dict create]
+dict for {master cells} $wanted {
+    foreach cell $cells { dict set targets [lindex $cell 0] [lrange $cell 1 2] }
+}
+set best_bind [bind_nearest $targets]
+set best_length [wire_length $best_bind $targets]
+puts [format "metal: binding round 0, %.0f um of patch wire" $best_length]
+for {set round 1} {$round <= 8} {incr round} {
+    set moved [dict create]
+    dict for {name place} $targets {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach net_name [dict get $cell_nets $name] {
+            set points [net_points $best_bind $targets $net_name $name]
+            if {[llength $points] == 0} continue
+            set x [expr {$x + [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {$y + [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            incr count
+        }
+        dict set moved $name [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : $place}]
+    }
+    set bind [bind_nearest $moved]
+    set length [wire_length $bind $moved]
+    puts [format "metal: binding round %d, %.0f um of patch wire" $round $length]
+    set targets $moved
+    if {$length < $best_length} {
+        set best_bind $bind
+        set best_length $length
+    }
+}
+
+dict for {name candidate} $best_bind {
+    dict set binding $name $candidate
+    set master [[$candidate getMaster] getName]
+    lassign [dict get $targets $name] x y
+    set d [distance $candidate $x $y]
+    $candidate setDoNotTouch 0
+    if {![tre_is_spare $candidate]} {
+        # A freed cell loses its old pins with the patch's removals below.
+        dict set reused [$candidate getName] $name
+        dict lappend used $master [list [$candidate getName] "$name, freed cell" $d]
+        set function [function_of $master]
+        dict set freed $function [lsearch -all -inline -not -exact [dict get $freed $function] $candidate]
+        continue
+    }
+    dict lappend used $master [list [$candidate getName] $name $d]
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $candidate]
+    # Its inputs leave their ties; the patch connects each of them.
+    foreach iterm [$candidate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
 }
 
 proc bound {name} {
@@ -230,16 +365,16 @@ foreach fields $lines {
             $iterm disconnect
         }
         remove {
-            # A cell that the patch leaves dead stays where it is, with its pins open; its inputs are tied below.
+            # A cell that the patch leaves dead stays where it is, with its pins open; its inputs are tied below
+            # unless a new cell took it.
             set inst [find_inst [lindex $fields 1]]
-            if {[tre_is_spare $inst]} { stop "the patch removes spare cell [$inst getName]" }
             $inst setDoNotTouch 0
             foreach iterm [$inst getITerms] {
                 if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
                 touch [$iterm getNet]
                 $iterm disconnect
             }
-            lappend dead $inst
+            if {![dict exists $reused [$inst getName]]} { lappend dead $inst }
         }
     }
 }
@@ -343,6 +478,64 @@ foreach name [lsort [dict keys $touched]] {
     puts "metal: $name over the fanout limit, [expr {$fanout_buffers}] spare buffers so far"
 }
 
+# LONG NETS
+# A changed net driven by a cell of the weakest drive whose loads stand far from it would charge the whole wire
+# through that cell (0.25 pF took 2.2 ns at slow). A free spare buffer beside the driver, buf_8 where one is in
+# reach, takes the far loads.
+set long_limit 150.0
+set buffer_reach 100.0
+set long_buffers 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {_1$} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre_of [$driver getInst]] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[distance [$iterm getInst] $dx $dy] > $long_limit} { lappend far $iterm }
+    }
+    if {[llength $far] == 0} continue
+    set buffer ""
+    foreach master {sg13g2_buf_8 sg13g2_buf_2} {
+        set nearest $buffer_reach
+        foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+            set d [distance $inst $dx $dy]
+            if {$d < $nearest} {
+                set buffer $inst
+                set nearest $d
+            }
+        }
+        if {$buffer ne ""} break
+    }
+    if {$buffer eq ""} {
+        puts "metal: $name reaches [llength $far] loads beyond $long_limit um, no free spare buffer within $buffer_reach um"
+        continue
+    }
+    set buffer [take_spare [[$buffer getMaster] getName] $dx $dy "long net $name"]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    set output [odb::dbNet_create $block ${eco}_long_${long_buffers}_X]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    touch $output
+    incr long_buffers
+    puts [format "metal: %s drives %d loads beyond %.0f um through %s, %.0f um from the driver" $name [llength $far] \
+        $long_limit [$buffer getName] $nearest]
+}
+
 # NO CELL ADDED OR MOVED
 # A metal-only change keeps every cell of the base, fill included, with its master, place and orientation.
 proc check_layout {when} {
@@ -365,13 +558,39 @@ dict for {master items} $used {
         incr used_count
     }
 }
-puts "metal: [llength $dead] cells left dead and tied, $used_count spares in use, $fanout_buffers fanout buffers,\
-    $emptied nets emptied"
+puts "metal: [llength $dead] cells left dead and tied, [dict size $reused] freed cells reused,\
+    [expr {$used_count - [dict size $reused]}] spares in use, $fanout_buffers fanout buffers, $long_buffers long-net\
+    buffers, $emptied nets emptied"
 foreach inst $dead {
     puts "metal: dead [$inst getName] ([[$inst getMaster] getName])"
 }
 
+# TIMING OF THE CHANGED REGISTERS, on placement estimates; sign-off times the extracted layout.
+proc report_changed {} {
+    estimate_parasitics -placement
+    set endpoints {}
+    set setup_worst 1e9
+    set hold_worst 1e9
+    foreach fields $::lines {
+        if {[lindex $fields 0] ne "connect" || [lindex $fields 2] ne "D"} continue
+        set inst [bound [lindex $fields 1]]
+        if {![[$inst getMaster] isSequential]} continue
+        set pin [get_pins [[$inst findITerm D] getName]]
+        set setup_worst [expr {min($setup_worst, [get_property $pin slack_max])}]
+        set hold_worst [expr {min($hold_worst, [get_property $pin slack_min])}]
+        lappend endpoints $pin
+    }
+    puts [format "metal: changed registers, worst setup slack %.3f ns, worst hold slack %.3f ns (placement estimates)" \
+        $setup_worst $hold_worst]
+    if {[llength $endpoints] > 0} {
+        report_checks -to $endpoints -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary
+        report_checks -to $endpoints -path_delay max -group_path_count 2 -endpoint_path_count 1 \
+            -fields {slew cap fanout} -digits 3
+    }
+}
+
 if {[info exists ::env(TRE_METAL_EDITS_ONLY)] && $::env(TRE_METAL_EDITS_ONLY) ne ""} {
+    report_changed
     ord::write_db_cmd $::env(TRE_METAL_EDITS_ONLY)
     puts "metal: edited database written to $::env(TRE_METAL_EDITS_ONLY), not routed"
     exit
@@ -392,14 +611,25 @@ proc reroute {label} {
 reroute patch
 
 # ANTENNAS
-# A net over the antenna ratio gets the nearest free spare diode, at the centre of its gates.
+# A net over the antenna ratio gets the nearest free spare diode beside the gates that the report names under it, or
+# at the centre of its gates where it names none.
 proc antenna_nets {} {
     set path $::env(REPORTS_DIR)/metal_antennas.log
     set count [check_antennas -report_file $path]
     set nets {}
+    set ::antenna_gates [dict create]
+    set name ""
     set stream [open $path]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} { lappend nets $name }
+        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+            lappend nets $name
+            continue
+        }
+        if {$name eq ""} continue
+        foreach token [regexp -all -inline {\S+/\S+} $line] {
+            set inst [$::block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
+            if {$inst ne "NULL"} { dict lappend ::antenna_gates $name $inst }
+        }
     }
     close $stream
     set nets [lsort -unique $nets]
@@ -418,8 +648,10 @@ for {set round 0} {$round < 3} {incr round} {
         set x 0.0
         set y 0.0
         set gates 0
+        set named [expr {[dict exists $::antenna_gates $name] ? [lsort -unique [dict get $::antenna_gates $name]] : {}}]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
+            if {[llength $named] > 0 && [$iterm getInst] ni $named} continue
             lassign [centre_of [$iterm getInst]] gx gy
             set x [expr {$x + $gx}]
             set y [expr {$y + $gy}]
@@ -439,22 +671,7 @@ puts "metal: [llength $left] nets over the antenna ratio after $diodes spare dio
 
 check_layout "after routing"
 
-# TIMING OF THE CHANGED REGISTERS, on placement estimates; sign-off times the extracted layout.
-estimate_parasitics -placement
-set endpoints {}
-set setup_worst 1e9
-set hold_worst 1e9
-foreach fields $lines {
-    if {[lindex $fields 0] ne "connect" || [lindex $fields 2] ne "D"} continue
-    set inst [bound [lindex $fields 1]]
-    if {![[$inst getMaster] isSequential]} continue
-    set pin [get_pins [[$inst findITerm D] getName]]
-    set setup_worst [expr {min($setup_worst, [get_property $pin slack_max])}]
-    set hold_worst [expr {min($hold_worst, [get_property $pin slack_min])}]
-    lappend endpoints $pin
-}
-puts [format "metal: changed registers, worst setup slack %.3f ns, worst hold slack %.3f ns (placement estimates)" \
-    $setup_worst $hold_worst]
+report_changed
 
 set database [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 ord::write_db_cmd $database
