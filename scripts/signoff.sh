@@ -92,6 +92,7 @@ eco_broken() {
     check eco-port-clock-broken make --no-print-directory port-clock-broken PORT_CLOCK_VARIANT=eco_ab \
         PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
     check eco-fourstate-broken bash -c '! bash scripts/fourstate.sh --source=build/eco_rtl/ab --skip-reset'
+    check eco-a-fourstate-broken bash -c '! bash scripts/fourstate.sh --source=build/eco_rtl/a --skip-reset'
     check eco-views-broken make --no-print-directory views-check-broken VIEW_VARIANT=eco_ab \
         VIEW_SIGNOFF=signoff/tre_eco.toml
 }
@@ -111,6 +112,7 @@ if [ "$part" = all ] || [ "$part" = eco ]; then
         PORT_CLOCK_SPEF="$PWD/build/signoff/tre_eco/parasitics/slow_1p08V_125C.spef" \
         PORT_CLOCK_LOG="$PWD/$eco_checks/port_clock"
     check eco-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/ab
+    check eco-a-fourstate bash scripts/fourstate.sh --source=build/eco_rtl/a
     check eco-views make --no-print-directory views views-check VIEW_VARIANT=eco_ab VIEW_SIGNOFF=signoff/tre_eco.toml
     check eco-spares make --no-print-directory spare-report SPARE_VARIANT=eco_ab
     check eco-a-spares make --no-print-directory spare-report SPARE_VARIANT=eco_a
