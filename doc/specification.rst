@@ -544,9 +544,11 @@ a group. The cell figure of the mission is the logic count.
 A later change uses the spares as follows. Its RTL is synthesized with only the spare logic types allowed and
 registers mapped to ``sg13g2_dfrbp_1``. The cone import builds the patch, binding each new register to the nearest
 free spare flip-flop on the same clock and gating, whose clock, scan pins and ``Q`` net stay. Each new cell then
-takes the nearest free spare of its type, a net over the fanout limit gets spare buffers, an antenna gets a spare
-diode, and each cell that the patch leaves dead is disconnected, tied and kept as a spare. No cell is added, moved or
-resized and fill stays in place, so only metal and via masks change. Scripts that change a routed database leave
+takes a free spare or a cell that the patch frees, of its function at any drive strength, nearest pairs first and
+again once its neighbours are bound. A net over the fanout limit gets spare buffers, a weak driver of loads more than
+150 um away gets a spare buffer beside it, an antenna gets a spare diode beside the gate, and each cell that the
+patch leaves dead is disconnected, tied and kept as a spare. No cell is added, moved or resized and fill stays in
+place, so only metal and via masks change. Scripts that change a routed database leave
 spare cells out of their registers, sweeps and leaf tests and never remove one.
 
 ECO revision
