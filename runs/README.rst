@@ -40,7 +40,10 @@ run                    stage         WNS ns  TNS ns   hold ns  overflow  DRC  ar
 026 spare cells        signoff       +0.104  0.0      met      0         0    807,306
 027 metal-only on 026  signoff       -10.92  -71.76   met      --        0    807,306
 028 ECO A, B on 026    signoff       +0.096  0.0      met      0         0    808,333
-029 groups at the ECOs  signoff       +0.273  0.0      met      0         0    804,500
+029 groups at ECOs     signoff       +0.273  0.0      met      0         0    804,500
+030 shift-mode timing  signoff       +0.196  0.0      met      0         0    804,726
+031 metal-only, third  signoff       -2.268  -4.10    met      --        0    804,726
+032 ECO A, B on 030    signoff       +0.199  0.0      met      0         0    805,704
 =====================  ============  ======  =======  =======  ========  ===  =============
 
 Timing at global route is unrepaired and includes the router's detours around the row-M overflow. From run 010 on,
@@ -60,9 +63,12 @@ Run 026 is the base of release 1.1 with its spare cells, and the first build of 
 spares' open supply pins (see its record). Run 027 is the metal-only revision on run 026's base, whose setup miss
 comes from the place of the lane groups; commit aadf2b3 moves them. Run 028 holds the full-layer revisions laid
 again on run 026's base. Run 029 is the base of commit aadf2b3's flow, with the groups beside the ECO logic.
+Run 030 is that base laid again with shift mode timing ``scan_en`` and both resets; its first sign-off failed
+shift-mode slack and crossings, which commit c43cb45 mended in the constraints alone (see its record). Run 031 is
+the third attempt of the metal-only revision, and run 032 holds the full-layer revisions on run 030's base.
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for ``tre`` in run 029 and for
-``tre_eco`` and ``tre_eco_a`` in run 024; that command generates it.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for ``tre`` in run 030, for
+``tre_metal`` in run 031 and for ``tre_eco`` and ``tre_eco_a`` in run 032; that command generates it.
 
 Commands, from the project's root (``NUM_CORES`` defaults to 8; ``FLOW_VARIANT`` to ``base``)::
 

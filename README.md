@@ -6,11 +6,12 @@ tape reversal its replay lanes recover timing backward through the ring, save lo
 forward from the earliest locked checkpoint at 2.5 times tape rate, and hand phase and frequency to the detector's
 forward loops.
 
-![Final layout, run 023](runs/img/023-final-layout.png)
+![Final layout, run 030](runs/img/030-final-layout.png)
 
-The picture is the routed block of run 023: eight ring memories in three rows and the checkpoint memory under ring 3
+The picture is the routed base of run 030: eight ring memories in three rows and the checkpoint memory under ring 3
 (grey), one opening in row M between ring 3 and ring 4, the lanes of band A above row M and of band B below it
-(one colour a lane), the sequencer and register file in the north gap, and the output registers at the east edge.
+(one colour a lane), the sequencer and register file in the north gap, the output registers at the east edge, and
+the spare cell groups (gold).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), chip integration in [doc/integration.rst](doc/integration.rst), the review
@@ -21,56 +22,46 @@ and the run records in [runs/](runs/).
 
 ### Release 1.1: spare cells and a metal-only revision (open)
 
-Release 1.1 adds about 900 spare cells in about 50 groups to the base (903 in 50 in run 026, 890 in 49 in run 029), so that a change after the masks are cut touches only
+Release 1.1 adds 890 spare cells in 49 groups to the base, so that a change after the masks are cut touches only
 metal and via masks, and lays ECO A and ECO B a second time on those spares (`signoff/tre_metal.toml`, variant
-`metal`). It is not signed off: the metal-only revision misses setup, and the release runs and the tag are not made.
+`metal`). Shift mode now times `scan_en` and the recovery and removal of both reset ports, and the four-state check
+runs the laid-out `LANES = 4` build. The base and both full-layer revisions are signed off; the metal-only revision
+misses setup and two electrical limits after three attempts, and the release runs and the tag are not made.
 
-| Target | Requirement | 1.1 base (run 026) | Metal-only revision (run 027) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 28 passed, slack and electrical failed |
-| spare cells | at most 2% of the placed cells, near the ECO logic | 903 (1.86% of 48,532; 14,007 um2); grid pitch 263 um; every logic cell within 271 um of a group; lane groups 158 to 362 um from their timing-error registers (fault, below) | 175 spares and 20 diodes in use, 92 cells left dead and tied |
-| core clock | 120 MHz at slow | +0.104 ns | **-10.924 ns** (lane 3's `error[6]`), 23 endpoints miss |
-| hold | met at every corner | +0.064 ns | met |
-| slew, capacitance, fanout | within limits | 0 pins over | **9 pins over slew** (error registers' D, 3.164 ns against 2.507) |
-| frozen layout | metal and vias alone | -- | `base_layers`, ports, pins, pin order, outline and clock tree unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 |
-| equivalence | the final netlist equals its RTL | equiv and rtl pass | equiv and rtl pass against the A+B RTL |
-| antenna, LVS | clean | pass | pass (20 nets mended with spare diodes) |
-| idle power | at most 15% of full load | 12.9% (9.09 of 70.3 mW), spare flops clocked | 12.9% (9.10 of 70.4 mW), the A+B bench |
-| power | measured | 72.1 mW at typical | 72.3 mW |
-| clock edges, port skew | 150 ps, 0.5 ns | 125.7 ps, 0.311 ns | 125.7 ps, 0.313 ns |
-| leaf fanout | at most 6 | 0 of 1,256 leaves over, spare flops counted | 0 of 1,256 |
-| scan | every flop on a chain | 5,699 flops shift, 102 of them spare | 5,699 flops shift, ECO B's four flags on spare flops among them |
-| DRC | clean | 0 | 0 |
+| Target | Requirement | Base (run 030) | ECO A and B (run 032) | Metal-only revision (run 031) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; ECO A alone: SIGNOFF PASS, 30 | SIGNOFF FAIL: slack and electrical open (pending) |
+| core clock | 120 MHz at slow | +0.196 ns | +0.199 ns; ECO A alone +0.196 ns | **-2.268 ns**, 4 endpoints (ECO B's flags) |
+| shift mode | setup and hold of every input, `scan_en` and resets included | setup +3.415 ns; `scan_en` to 5,712 enable pins, hold +0.631 ns; reset removal +0.190 ns | setup +2.555 ns; `scan_en` to 5,716 enable pins, hold +0.632 ns; reset removal +0.172 ns | setup +1.787 ns; `scan_en` hold +0.632 ns, reset removal +0.190 ns |
+| hold | met at every corner | +0.030 ns | +0.030 ns | +0.030 ns |
+| slew, capacitance, fanout | within limits | 0 pins over | 0 pins over | **2 slew pins** (2.643 ns against 2.507), **2 capacitance pins** (307.4 fF against 300) |
+| spare cells | at most 2% of the placed cells, near the ECO logic | 890 (1.84% of 48,413; 13,775 um2); every logic cell within 238 um of a group | 890 kept, none used (1.83% of 48,535) | 147 spares, 41 freed cells, 7 diodes in use; 50 cells left dead and tied |
+| frozen layout | metal and vias alone (metal-only) | -- | ports, pins, pin order, outline and clock tree unchanged; 0.43% of the cells added or removed (ECO A alone 0.31%) | `base_layers`, ports, pins, pin order, outline and clock tree unchanged |
+| equivalence, LVS, antenna, DRC | clean | pass, DRC 0 | pass, DRC 0 | pass, DRC 0, 0 antenna nets |
+| four-state reset | no unknown output after reset, `LANES = 4` | FOURSTATE PASS | FOURSTATE PASS on the A+B RTL | FOURSTATE PASS on the A+B RTL |
+| idle power | at most 15% of full load | 13.1% (9.21 of 70.1 mW) | 13.3% (9.26 of 69.8 mW) | 13.2% (9.22 of 70.0 mW) |
+| power | measured | 71.8 mW at typical | 71.6 mW | 71.8 mW |
+| clock edges, port skew | 150 ps; 0.5 ns in func | 122.0 ps; 0.142 ns (shift: 0.821 of 1.2 ns) | 122.0 ps; 0.141 ns (shift: 0.819 ns) | 122.0 ps; 0.142 ns (shift: 0.819 ns) |
+| own checks | each passes and fails on its spoiled copy | 17 of 17 | 18 of 18, both revisions' four-state and spare reports among them | 18 of 18; masks changed: Metal1 to Metal5, Via1 to Via4 |
 
-The table is release 1.1's first base (run 026) and the metal-only revision on it (run 027); run 029 is above. Run
-026's figures come from `make eco` and `signoff run signoff/tre.toml --record` with the flow of commit be1aa59
-on an empty build folder, and its own checks (16 of 16 with their failing cases, views built and read back) from
-`scripts/signoff.sh`'s base part run by hand. Run 027 ran the metal-only stage and its sign-off on that base at
-commit be1aa59. Against release 1.0 (run 023), the spare cells cost 0.015 ns of setup slack, 1.4 mW, 1.6 points of
-idle power and 1.2% of wire length.
+The base was laid from an empty build folder with `make eco` at commit 1cc71c6 and signed off with `signoff run
+signoff/tre.toml --record` at commit c43cb45, whose constraint change reaches only shift mode (runs/030). Its own
+checks ran with `CHECKS_ONLY=1 PART=base bash scripts/signoff.sh`. The metal-only revision is the stage of commit
+6377c17 (runs/031); the full-layer revisions are those of commit 215c0de (runs/032), with their own checks run
+by `CHECKS_ONLY=1 PART=eco`. All sign-off runs of this table used `--record`, so their `record` check was not
+judged. Figures of runs 026 to 029, the earlier bases of this release, are in their records.
 
 What is open:
 
-- **The metal-only revision misses setup by 10.9 ns and slew on 9 pins.** Run 026's lane groups were placed by a
-  pattern that took the loop filter's `error_sum` registers with the nine timing-error registers, so they stood 158
-  to 362 um from the stage that ECO A changes, and the patch bound its cells to spares up to 441 um away (mean 168
-  um). Commit aadf2b3 places the lane groups beside the timing-error registers and the register-file group beside
-  the read data registers. Its base (run 029, the base that main's flow builds) gives SIGNOFF PASS on `tre`
-  (+0.273 ns setup, +0.026 ns hold, 71.8 mW, DRC 0), with the lane groups 46 to 133 um from their registers; its
-  own checks and views were not run. The metal-only revision on it passes frozen (`base_layers`) but fails
-  antenna on one net (ratio 271.9 against 200 after three rounds of spare diodes), and the stage's placement
-  estimate reads -2.790 ns of setup on the changed registers; its sign-off had not finished at the time of writing.
-  Closing it needs more spares of the patch's types beside the lanes and the register file, or spare buffers on the
-  long nets, and an antenna repair by layer change.
-- The full-layer revisions on the 1.1 base: ECO A and ECO B were laid again on run 026 and keep all 903 spare cells
-  (run 028). `tre_eco` passed every layout check (+0.096 ns, frozen clock tree kept) and failed only `record`,
-  whose figures are release 1.0's (cell area 808,333 against 789,322 um2 recorded); `tre_eco_a` was not signed off
-  again, and neither was laid on the base of commit aadf2b3.
-- The hand-off views of `tre_eco` and `tre_metal`, the release runs (`--release`) on the four configurations, the
-  release note and the tag `release-1.1` are not made. No single `make signoff` has run this release from one commit.
+- **The metal-only revision misses setup by 2.268 ns on 4 endpoints, and slew and capacitance on 2 pins each.**
+  Three attempts missed: run 027 (-10.924 ns, lane groups far from the changed logic), run 029 (-2.790 ns
+  estimated, groups moved), and run 031 (-2.268 ns, freed cells reused, binding on connectivity, spare buffers on
+  long nets). The worst path crosses the die twice, because the sequencer's spare group holds no nand2b and the
+  patch's two nand2b cells were bound 1,020 and 663 um away. Closing it needs a spare mix with the patch's types in
+  the sequencer's group, which changes the base. Both misses are on `signoff/pending`.
+- The release runs (`--release`) on the four configurations, the release note and the tag `release-1.1` are not
+  made, and no single `make signoff` has run this release from one commit.
 - The metal-only stage mends antennas with spare diodes only; a layer change is not tried.
-- `signoff/pending` lists the metal-only revision's slack, electrical and antenna misses and `tre_eco`'s record
-  check, each with its figure.
 - One spare flop lost its fixed placement status in routing without moving (run 026), so the spare report accepts
   fixed or placed spares.
 
@@ -121,7 +112,7 @@ and `scripts/fourstate.sh` for the ECO revision's failing cases (commit 4c0dd98)
 | power | measured | 70.7 mW at typical on the full-load workload | 70.5 mW |
 | static IR drop | within 3% per rail | 0.12% and 0.14% of the supply (1.45 and 1.69 mV) | 0.12% and 0.14% |
 | DRC, LVS, antenna, routing | clean | DRC 0 (862 rules, 36 min); LVS, antenna (0 nets) and routing (0 violations) pass | the same |
-| four-state reset | no unknown output after reset | FOURSTATE PASS | FOURSTATE PASS on the patched RTL |
+| four-state reset | no unknown output after reset | FOURSTATE PASS of a LANES = 8 build, not the laid-out LANES = 4 | the same, on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; the survivors are argued in the test plan | 29 of 30 and 18 of 20 |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches at LANES = 4 | 100%, 99.7% |
 
@@ -138,6 +129,9 @@ fails on its spoiled copy of both (the ECO revision's failing cases by `PART=eco
 
 What is open or not checked:
 
+- Release 1.0's shift mode held `scan_en` at 1 and cut the removal check of both reset ports, so neither was timed
+  in any sign-off mode, and its four-state check simulated `LANES = 8`. Release 1.1 times both and checks the
+  `LANES = 4` build (run 030); release 1.0 was not signed off again.
 - Metal density: sign-off's DRC notes that density was not checked, and no metal fill is drawn beyond the flow's
   filler cells. Fill and the density check are left to the chip.
 - The memories are black boxes to DRC and LVS, which check them only at their edge (the kit's views).
@@ -183,14 +177,15 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, signoff's lock, design, bench, coverage and mutants checks, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, signoff's lock, design, bench, coverage and mutants checks, the four-state reset check of the laid-out LANES = 4 build and of LANES = 8, the flow through global placement with its constraint, macro and supply checks, the floorplan check, and `signoff run --early` on the placed database |
 | `make model` | regenerates the test cases in tests/cases from the reference model |
 | `make bench` | builds and runs the testbench on the RTL outside signoff |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the physical flow (variant `base`) stage by stage, restarting from the saved database of the stage before |
 | `make eco` | the flow to GDS, then two rounds of the timing ECO on its routed database (variants `eco` and `eco2`; `eco2` is signed off) |
+| `make test-input-report` | the shift-mode endpoints and worst setup and hold paths of `scan_en`, `rst_n` and `reg_rst_n`, on a sign-off run's parasitics (`TEST_INPUT_VARIANT`, `TEST_INPUT_SIGNOFF`) |
 | `make stage-report` | setup slack of each lane's timing-error register against the rest of the lane, on signoff's parasitics |
 | `make final-picture` | the picture of a variant's final layout |
-| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision; then the metal-only revision, `signoff run signoff/tre_metal.toml`, its own checks, mask comparison and views. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base`, `PART=eco` or `PART=metal` runs one part, `PART=eco-broken` the ECO revision's failing cases alone. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
+| `make signoff` | rebuilds everything from a clean checkout: the base to GDS, `signoff run signoff/tre.toml`, our own checks with their failing cases and the views; then ECO A and B on the routed base, `signoff run` on `signoff/tre_eco.toml` and `signoff/tre_eco_a.toml`, our own checks and the views of the ECO revision; then the metal-only revision, `signoff run signoff/tre_metal.toml`, its own checks, mask comparison and views. `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars, `PART=base`, `PART=eco` or `PART=metal` runs one part, `PART=eco-broken` the ECO revision's failing cases alone, `CHECKS_ONLY=1` a part's own checks on its built results without layout and sign-off. Outside CI: the base part took 2 h 24 min on 8 cores without the views (run 023), the ECO part 1 h 14 min beside it (run 024) |
 | `make checks` | scan flush, idle power and clock lead on the final database |
 | `make port-clock`, `make port-clock-broken` | the spread of port-register clock arrivals and the leaf fanout near the sequencer and register file, and their failing case |
 | `make power-breakdown` | the idle and workload power by unit, register group and cell class (runs/power-NNN.rst) |
